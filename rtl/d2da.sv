@@ -562,6 +562,13 @@ module d2da
     .request_ready      (request_ready[3]),
     .r_valid            (r_valid[3]),
     .r_beat             (r_beat[3]),
+    .r_ready            (r_ready[3]),
+    .b_valid            (b_valid[3]),
+    .b_beat             (b_beat[3]),
+    .b_ready            (b_ready[3]),
+    .decerr_event       (decerr_event[3])
+  );
+
   // REQUEST CROSSBAR
   logic [3:0]          tx_ready;
   logic [3:0]          flit_valid;
@@ -711,12 +718,6 @@ module d2da
   );
 
   // PHY PINS
-    .r_ready            (r_ready[3]),
-    .b_valid            (b_valid[3]),
-    .b_beat             (b_beat[3]),
-    .b_ready            (b_ready[3]),
-    .decerr_event       (decerr_event[3])
-  );
 
   assign phy_tx0_data = phy_tx_data[0];
   assign phy_tx0_valid = phy_tx_valid[0];
