@@ -1,0 +1,75 @@
+D2DA integration notes
+======================
+
+The I/O die carries four D2DA blocks, one per compute-chiplet link. Each is a flat ASAP7 macro with its fabric
+ports on the north long edge, its PHY channels on the south long edge in channel order, AHB-Lite and ``rst_n``
+on the west edge and the scan ports on the east edge.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``d2da.gds``
+   * - abstract
+     - ``d2da.lef``
+   * - timing model, slow and fast corner
+     - ``d2da_ss.lib``, ``d2da_ff.lib``, each written in a session with one corner loaded
+   * - netlist
+     - ``d2da.v``
+   * - parasitics
+     - ``d2da.spef``
+   * - constraints by mode
+     - ``d2da_func.sdc``, ``d2da_shift.sdc``
+   * - pin order
+     - ``d2da_pins.csv``, edge, layer and position of every pin
+
+Clock and reset
+---------------
+
+- ``clk`` enters at the centre of the north edge. Insertion delay is at most 350 ps at every flop and macro clock
+  pin at SS, so the neighbours' port registers balance with this block.
+- ``rst_n`` is asynchronous and synchronized inside. The logic enters reset within four clock edges of ``rst_n``
+  falling, so ``clk`` must run during reset. Both adapters of a link must be reset together: a reset of one side
+  alone is a fatal link error on the other.
+
+Port budgets
+------------
+
+The block's port registers assume these external delays in function mode, counted from the mean clock arrival
+at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - driver and load
+   * - ``axi<p>_*``
+     - 400 ps
+     - 400 ps
+     - BUFx4, 5 fF
+   * - ``phy_tx<c>_*``, ``phy_rx<c>_*``
+     - 320 ps
+     - 320 ps
+     - BUFx4, 3 fF (the PHY abuts the block)
+   * - ``ahb_*``
+     - 480 ps
+     - 480 ps
+     - BUFx4, 5 fF
+
+In scan shift (10 ns) every port has a 3 ns budget.
+
+Power
+-----
+
+The block's static drop is held to 3% per rail with the supply fed at bump points on a 50 um grid on M9. In a
+hierarchy the drop limit is shared out between the levels, since their drops add, so the die's grid must leave
+the block its share.

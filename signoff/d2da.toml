@@ -1,0 +1,47 @@
+include = "signoff/d2da.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/d2da_synth.v"
+def = "build/flow/d2da_final.def"
+gds = "build/flow/d2da_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/d2da_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/d2da_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and passes a two-flop synchronizer"
