@@ -380,7 +380,7 @@ newest, in order. The ``ack`` and ``nak`` fields are refreshed and the CRC is co
 field keeps the value first sent. No new flit is granted until the replay ends. A NAK that arrives during a
 replay restarts the replay from its own ``ack`` + 1 once the reads already issued have left. If flits are
 unacknowledged and ``ack`` has not moved for 256 cycles, the sender replays from the oldest unacknowledged
-flit.
+flit. A NAK whose ``ack`` is the newest flit sent needs no replay.
 
 The replay read must wait for the last write, because the macros are single-port. Were the read to win, the
 entry would still hold the flit sent 64 numbers earlier, which has the same 6-bit number, and stale data would
@@ -414,7 +414,7 @@ Credit
 
 The sender holds one counter a channel, reset to 128, the number of the peer's free receive entries. Every
 stored flit spends one credit, and a channel grants only while credit remains. A receiver returns a credit as
-each of its entries is read out: the credit field of each sequenced flit it sends carries up to three of the
+each of its entries is handed on to a port: the credit field of each sequenced flit it sends carries up to three of the
 credits it owes. In every cycle in which a channel grants nothing, may send a sequenced flit and owes credit,
 it sends a credit-only flit, whatever waits behind a blocked grant. Credit-only flits spend no credit. The
 receiver of a flit counts its credit field only when it accepts the flit in order, so a replay counts it once.
@@ -426,7 +426,10 @@ After reset each side sends init flits in every cycle. Bit 0 of an init's info, 
 has received a good init. A side records that it has seen the peer at the first good init it receives, and goes
 up once it has seen the peer and then receives either an init with peer seen set or any good non-init flit. It
 then stops sending inits. Because inits carry no sequence number, those still in flight at link-up are harmless,
-and a peer that leaves reset much later is simply waited for.
+and a peer that leaves reset much later is simply waited for. A side accepts sequenced flits, and uses their
+``ack``, as soon as it has seen the peer's init, even before it is up itself, because the peer may go up first and
+send its first sequenced flit at once. A NAK that arrives before link-up is acted on at the first flit sent after
+it.
 
 While the link is up, the following mean that the peer was reset alone or the link is broken, and are a fatal
 link error:
