@@ -1,0 +1,123 @@
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/d2da_synth.v
+FLOW_SDC ?= constraints/d2da_func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_CPUS ?= 0-7
+FLOW_PYTHON ?= python3
+LAYOUT_VIEWER ?= openroad
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC)
+RUN_PNR = set -o pipefail; $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR)
+
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach size,128x64 64x256 64x28 256x34,$(PLATFORM_DIR)/lef/fakeram7_$(size).lef)
+FLOW_COMMON = flow/flow.mk tools/pnr.mk flow/settings.tcl flow/load.tcl
+FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.sdc)
+
+# INPUT HASHES
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each hash file is rewritten only when the hashes differ, and the stage's
+# outputs depend on it alone.
+define hash_inputs
+@mkdir -p $(FLOW_BUILD)
+@sha256sum $(1) > $@.new
+@echo '$(FLOW_ENV) $(PNR)' >> $@.new
+@cmp -s $@.new $@ || mv $@.new $@
+@rm -f $@.new
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_COMMON) $(PLATFORM_LEFS) \
+  flow/floorplan.py flow/flow_data.py flow/floorplan.tcl
+
+$(FLOW_BUILD)/floorplan.hash: $(FLOORPLAN_INPUTS) flow-force
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/floorplan_plan.json &: $(FLOW_BUILD)/floorplan.hash
+	rm -f $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def
+	$(FLOW_PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	  --tcl $(FLOW_BUILD)/floorplan_plan.tcl --json $(FLOW_BUILD)/floorplan_plan.json
+	$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/floorplan.log
+
+# PINS
+PINS_INPUTS = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def $(FLOW_COMMON) \
+  flow/pins.py flow/flow_data.py flow/pins.tcl
+
+$(FLOW_BUILD)/pins.hash: $(PINS_INPUTS) flow-force
+	$(call hash_inputs,$(PINS_INPUTS))
+
+$(FLOW_BUILD)/pins.odb $(FLOW_BUILD)/pins.def &: $(FLOW_BUILD)/pins.hash
+	rm -f $(FLOW_BUILD)/pins.odb $(FLOW_BUILD)/pins.def
+	$(FLOW_PYTHON) flow/pins.py --def $(FLOW_BUILD)/floorplan.def --plan $(FLOW_BUILD)/floorplan_plan.json \
+	  --settings flow/settings.tcl --tcl $(FLOW_BUILD)/pins_plan.tcl
+	$(RUN_PNR) flow/pins.tcl 2>&1 | tee $(FLOW_BUILD)/pins.log
+
+# SCAN SWAP
+SCAN_SWAP_INPUTS = $(FLOW_BUILD)/pins.odb $(FLOW_COMMON) flow/scan_swap.tcl
+
+$(FLOW_BUILD)/scan_swap.hash: $(SCAN_SWAP_INPUTS) flow-force
+	$(call hash_inputs,$(SCAN_SWAP_INPUTS))
+
+$(FLOW_BUILD)/scan_swap.odb $(FLOW_BUILD)/scan_swap.def &: $(FLOW_BUILD)/scan_swap.hash
+	rm -f $(FLOW_BUILD)/scan_swap.odb $(FLOW_BUILD)/scan_swap.def
+	$(RUN_PNR) flow/scan_swap.tcl 2>&1 | tee $(FLOW_BUILD)/scan_swap.log
+
+# POWER GRID
+POWER_GRID_INPUTS = $(FLOW_BUILD)/scan_swap.odb $(FLOW_COMMON) flow/power_grid.tcl
+
+$(FLOW_BUILD)/power_grid.hash: $(POWER_GRID_INPUTS) flow-force
+	$(call hash_inputs,$(POWER_GRID_INPUTS))
+
+$(FLOW_BUILD)/power_grid.odb $(FLOW_BUILD)/power_grid.def &: $(FLOW_BUILD)/power_grid.hash
+	rm -f $(FLOW_BUILD)/power_grid.odb $(FLOW_BUILD)/power_grid.def
+	$(RUN_PNR) flow/power_grid.tcl 2>&1 | tee $(FLOW_BUILD)/power_grid.log
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+GLOBAL_INPUTS = $(FLOW_BUILD)/power_grid.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
+  flow/global_place.tcl flow/scan_stitch.tcl
+
+$(FLOW_BUILD)/d2da_global.hash: $(GLOBAL_INPUTS) flow-force
+	$(call hash_inputs,$(GLOBAL_INPUTS))
+
+$(FLOW_BUILD)/d2da_global.odb $(FLOW_BUILD)/d2da_global.def $(FLOW_BUILD)/d2da_global.v &: $(FLOW_BUILD)/d2da_global.hash
+	rm -f $(FLOW_BUILD)/d2da_global.odb $(FLOW_BUILD)/d2da_global.def $(FLOW_BUILD)/d2da_global.v
+	$(RUN_PNR) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_global.log
+
+# DETAILED PLACEMENT
+PLACE_INPUTS = $(FLOW_BUILD)/d2da_global.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl
+
+$(FLOW_BUILD)/d2da_placed.hash: $(PLACE_INPUTS) flow-force
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/d2da_placed.odb $(FLOW_BUILD)/d2da_placed.def $(FLOW_BUILD)/d2da_placed.v &: $(FLOW_BUILD)/d2da_placed.hash
+	rm -f $(FLOW_BUILD)/d2da_placed.odb $(FLOW_BUILD)/d2da_placed.def $(FLOW_BUILD)/d2da_placed.v
+	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_placed.log
+
+# LAYOUT PICTURE
+$(FLOW_BUILD)/d2da_placed.png: $(FLOW_BUILD)/d2da_placed.def flow/image.tcl
+	rm -f $@
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	  $(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl 2>&1 | tee $(FLOW_BUILD)/image.log
+	test -s $@
+
+# FLOORPLAN AND SCAN CHECK
+$(FLOW_BUILD)/check_floorplan.txt: $(FLOW_BUILD)/d2da_placed.def $(FLOW_BUILD)/floorplan_plan.json \
+    flow/check_floorplan.py flow/flow_data.py flow/settings.tcl
+	set -o pipefail; $(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/d2da_placed.def \
+	  --plan $(FLOW_BUILD)/floorplan_plan.json --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM_LEFS)) | tee $@.new
+	mv $@.new $@
+
+.PHONY: floorplan place-pins scan-swap power-grid place-global place layout-image check-floorplan
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place-pins: $(FLOW_BUILD)/pins.odb
+scan-swap: $(FLOW_BUILD)/scan_swap.odb
+power-grid: $(FLOW_BUILD)/power_grid.odb
+place-global: $(FLOW_BUILD)/d2da_global.odb
+place: $(FLOW_BUILD)/d2da_placed.odb
+layout-image: $(FLOW_BUILD)/d2da_placed.png
+check-floorplan: $(FLOW_BUILD)/check_floorplan.txt
