@@ -234,7 +234,7 @@ Windows w from ``NUM_WINDOWS`` up are unmapped. WIN_CTRL and the table valid bit
 disabled and every table entry invalid after reset. WIN_BASE_LO, WIN_BASE_HI and the TBL_DATA registers are not
 reset and read an unknown value until written.
 
-A write of WIN_CTRL with a size code below 12 + log2(128/``NUM_WINDOWS``) (15 at 16 windows) or above 47 is
+A write of WIN_CTRL with a size code below 12 + log2(128/``NUM_WINDOWS``) (16 at the 8 windows the block is built with) or above 47 is
 refused: the register keeps its value and the transfer ends with an ERROR response. A window's base bits below
 its size are ignored.
 

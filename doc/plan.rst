@@ -484,13 +484,16 @@ response and RLAST.
 Address map
 -----------
 
-Each port has its own ``NUM_WINDOWS`` windows (16; 8 to 32 are supported) and its own 128-entry table. A
+Each port has its own ``NUM_WINDOWS`` windows and its own 128-entry table. The parameter may be 8 to 32. The
+block is built with 8, the count that brings the first synthesis nearest the planned size (run record of the
+first synthesis). A
 window is a naturally aligned power-of-two region with a base (address bits 47:12), a size code (log2 of its
-size) and an enable bit. A window holds 128/``NUM_WINDOWS`` segments, 8 at 16 windows. The lowest-numbered
+size) and an enable bit. A window holds 128/``NUM_WINDOWS`` segments, 16 at 8 windows. The lowest-numbered
 window that hits wins, and the table index is the window number times the segment count plus the segment
 number, the top bits of the address within the window.
 
-The smallest size code is 12 + log2(128/``NUM_WINDOWS``), which is 15 at 16 windows and 16 at 8. The register
+The smallest size code is 12 + log2(128/``NUM_WINDOWS``), which is 16 at 8 windows (64 KiB windows of 4 KiB
+segments) and 15 at 16. The register
 block refuses a smaller one, so a segment is never smaller than 4 KiB and an AXI burst, which never crosses a
 4 KiB boundary, never crosses a segment.
 

@@ -2,7 +2,7 @@
 module d2da
   import d2da_pkg::*;
 #(
-  parameter int NUM_WINDOWS = 16
+  parameter int NUM_WINDOWS = 8
 ) (
   // CLOCK AND RESET
   input  logic         clk,
@@ -228,12 +228,12 @@ module d2da
   logic [3:0]          link_fatal;
   logic                accept_enable;
 
-  always_comb begin
-    accept_enable = 1'b1;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (link_state[c] != LINK_UP) begin
-        accept_enable = 1'b0;
-      end
+  // Registered, so that the ready outputs start at a flop and not at the four link states.
+  always_ff @(posedge clk) begin
+    if (reset_xbar) begin
+      accept_enable <= 1'b0;
+    end else begin
+      accept_enable <= (link_state[0] == LINK_UP) && (link_state[1] == LINK_UP) && (link_state[2] == LINK_UP) && (link_state[3] == LINK_UP);
     end
   end
 
