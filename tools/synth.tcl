@@ -25,7 +25,7 @@ set_design_rules -same_polarity
 # Hand-written bit chains, such as the free-tag search of the tracker, are built again as trees.
 set_design_rules -rebuild chains
 
-set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits 16
+set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits 8
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $out/d2da_synth.sdc
