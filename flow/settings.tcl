@@ -51,7 +51,7 @@ set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set m9_strap {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
 
 # PLACEMENT
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL* ICG*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL* ICG* *_ASAP7_75t_R}  ;# RVT is read only for the port driver of the constraints
 set place_density 0.62
 set scan_chains 16
 set scan_flop_pattern {^SDFH}
