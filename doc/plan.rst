@@ -479,7 +479,8 @@ bits (tag, response) and the kind are kept in flops beside each entry. Writes al
 cannot be stalled. A two-entry buffer after the banks lets the reader take the next entry from whichever bank
 is free, so one write and one read a cycle proceed. A walker runs ahead of the reader over the stored entries,
 reads the tracker at each burst's first beat and counts the beats, so every beat leaves with its ID, port,
-response and RLAST.
+response and RLAST. Beats leave through an output register with a skid register behind it, because the
+response crossbar lies across the macro band and that wire needs a stage of its own.
 
 Address map
 -----------

@@ -222,79 +222,109 @@ module d2da_rx_channel
   // same tag is taken as the next beat: the tag cannot be reused before this
   // burst has left the banks.
   logic [7:0]    walk_pointer;
-  logic [7:0]    walk_pointer_delayed;
-  logic [7:0]    ready_pointer;          // entries whose lookup result is queued
+  logic [7:0]    walk_pointer_next;      // walk_pointer + 1
+  logic          walk_is_b;              // kind and tag of the entry at walk_pointer
   logic [7:0]    walk_tag;
   logic          walk_available;
   logic          walk_is_r;
   logic          walk_continues;
   logic          walk_first;
   logic          walk_step;
+  logic          walk_lookup;
+  logic          walk_counted;
+  logic          walk_target_written;
 
   logic          burst_open;
   logic          burst_known;
   logic [7:0]    burst_tag;
   logic [7:0]    burst_left;             // beats still to walk, once known
-  logic [7:0]    burst_walked;           // beats walked, until known
+  logic [1:0]    burst_walked;           // beats walked, until known
 
   logic          result_valid;
   logic          result_current;
-  logic [2:0]    queue_count;
+  logic [7:0]    result_left;
+  logic [2:0]    queue_reserved;         // entries queued or on their way
   logic          queue_space;
+  logic          queue_pop;
 
-  assign walk_tag = entry_header[walk_pointer[6:0]].tag;
   assign walk_available = (walk_pointer != write_pointer);
-  assign walk_is_r = ~entry_header[walk_pointer[6:0]].is_b;
+  assign walk_is_r = ~walk_is_b;
   assign walk_continues = burst_open & (burst_known ? (burst_left != 8'd0) : (walk_tag == burst_tag));
   assign walk_first = walk_is_r & ~walk_continues;
-  assign queue_space = (queue_count + 3'(lookup_valid) + 3'(result_valid)) < 3'(QUEUE_DEPTH);
+  assign queue_space = ~queue_reserved[2];
   assign walk_step = walk_available & (~walk_first | queue_space);
-  assign result_current = result_valid & ~lookup_valid & ~(walk_step & walk_first);
+  assign walk_lookup = walk_step & walk_first;
+  assign walk_counted = walk_step & walk_is_r & walk_continues;
+  assign result_current = result_valid & ~lookup_valid & ~walk_lookup;
 
-  logic [7:0]    walked_next;
-  logic [8:0]    burst_beats;
+  // The header of the next entry is fetched while the current one is walked,
+  // so the walker decodes from a register. An entry written in this cycle
+  // comes straight from the store stage.
+  assign walk_target_written = store_valid & (walk_step ? (write_pointer == walk_pointer_next) : ~walk_available);
 
-  assign walked_next = burst_walked + ((walk_step && walk_is_r && walk_continues) ? 8'd1 : 8'd0);
-  assign burst_beats = {1'b0, lookup_entry.len} + 9'd1;
+  always_ff @(posedge clk) begin
+    if (walk_target_written) begin
+      walk_is_b <= store_header.is_b;
+      walk_tag <= store_header.tag;
+    end else if (walk_step) begin
+      walk_is_b <= entry_header[walk_pointer_next[6:0]].is_b;
+      walk_tag <= entry_header[walk_pointer_next[6:0]].tag;
+    end
+  end
+
+  // A result is current exactly two cycles after its first beat was walked,
+  // so at most three beats have been walked by then. The remaining length is
+  // picked from three saturated differences rather than subtracted.
+  always_comb begin
+    case ({burst_walked == 2'd2, walk_counted})
+      2'b00: result_left = lookup_entry.len;
+      2'b11: result_left = (lookup_entry.len < 8'd2) ? 8'd0 : lookup_entry.len - 8'd2;
+      default: result_left = (lookup_entry.len == 8'd0) ? 8'd0 : lookup_entry.len - 8'd1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_pointer <= '0;
-      walk_pointer_delayed <= '0;
-      ready_pointer <= '0;
+      walk_pointer_next <= 8'd1;
       lookup_valid <= 1'b0;
       result_valid <= 1'b0;
       burst_open <= 1'b0;
       burst_known <= 1'b0;
       burst_left <= '0;
       burst_walked <= '0;
+      queue_reserved <= '0;
     end else begin
-      walk_pointer_delayed <= walk_pointer;
-      ready_pointer <= walk_pointer_delayed;
-      lookup_valid <= walk_step & walk_first;
+      lookup_valid <= walk_lookup;
       result_valid <= lookup_valid;
       if (walk_step) begin
-        walk_pointer <= walk_pointer + 8'd1;
+        walk_pointer <= walk_pointer_next;
+        walk_pointer_next <= walk_pointer_next + 8'd1;
       end
-      if (walk_step && walk_first) begin
+      if (walk_lookup) begin
         burst_open <= 1'b1;
         burst_known <= 1'b0;
-        burst_walked <= 8'd1;
+        burst_walked <= 2'd1;
       end else if (result_current) begin
         burst_known <= 1'b1;
-        burst_left <= (burst_beats > {1'b0, walked_next}) ? 8'(burst_beats - {1'b0, walked_next}) : 8'd0;
+        burst_left <= result_left;
       end else if (walk_step && walk_is_r) begin
         if (burst_known) begin
           burst_left <= burst_left - 8'd1;
         end else begin
-          burst_walked <= walked_next;
+          burst_walked <= burst_walked + 2'd1;
         end
       end
+      case ({walk_lookup, queue_pop})
+        2'b10: queue_reserved <= queue_reserved + 3'd1;
+        2'b01: queue_reserved <= queue_reserved - 3'd1;
+        default: ;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_step && walk_first) begin
+    if (walk_lookup) begin
       burst_tag <= walk_tag;
       lookup_tag <= walk_tag;
     end
@@ -305,7 +335,6 @@ module d2da_rx_channel
   logic [1:0]    queue_head;
   logic [1:0]    queue_tail;
   burst_t        head_burst;
-  logic          queue_pop;
 
   assign head_burst = queue_data[queue_head];
 
@@ -313,7 +342,6 @@ module d2da_rx_channel
     if (reset) begin
       queue_head <= '0;
       queue_tail <= '0;
-      queue_count <= '0;
     end else begin
       if (result_valid) begin
         queue_tail <= queue_tail + 2'd1;
@@ -321,7 +349,6 @@ module d2da_rx_channel
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(result_valid) - 3'(queue_pop);
     end
   end
 
@@ -336,11 +363,11 @@ module d2da_rx_channel
   // can use whichever bank the store stage leaves free. A read may be issued
   // while the slot is still full; if the slot has not been emptied when the
   // data arrives, the data is dropped and the entry is read again.
-  logic [7:0]    out_pointer;
-  logic          pop;
-  logic [7:0]    ready_distance;
-
-  assign ready_distance = ready_pointer - out_pointer;
+  // An entry may be read from the cycle after the one in which it was walked.
+  logic          ready_step;             // the walker stepped a cycle ago
+  logic          ready_parity;
+  logic          out_parity;             // bank of the next entry to leave
+  logic          take;
 
   logic [1:0]    bank_write;
   logic [1:0]    bank_read;
@@ -350,19 +377,32 @@ module d2da_rx_channel
   logic [255:0]  slot_data [2];
   entry_header_t slot_header [2];
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_step <= 1'b0;
+    end else begin
+      ready_step <= walk_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_parity <= walk_pointer[0];
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [6:0]    fetch_row;            // row and wrap bit of the next entry to read
-    logic [7:0]    fetch_entry;
+    logic [6:0]    ready_row;            // row and wrap bit of the first entry not yet readable
     logic [255:0]  bank_rdata;
     logic [5:0]    bank_address;
     logic          slot_pop;
     entry_header_t flight_header;
 
-    assign fetch_entry = {fetch_row, 1'(b)};
+    // fetch_row never passes ready_row and stays within 64 rows of it, so
+    // equal rows mean that the bank has nothing to read.
     assign bank_write[b] = store_valid & (write_pointer[0] == 1'(b));
-    assign bank_read[b] = ~bank_write[b] & ((fetch_entry - out_pointer) < ready_distance) & ~(slot_valid[b] & flight[b]);
+    assign bank_read[b] = ~bank_write[b] & (fetch_row != ready_row) & ~(slot_valid[b] & flight[b]);
     assign bank_address = bank_write[b] ? write_pointer[6:1] : fetch_row[5:0];
-    assign slot_pop = pop & (out_pointer[0] == 1'(b));
+    assign slot_pop = take & (out_parity == 1'(b));
     assign capture[b] = flight[b] & (~slot_valid[b] | slot_pop);
 
     d2da_sram_64x256 u_bank (
@@ -378,9 +418,13 @@ module d2da_rx_channel
     always_ff @(posedge clk) begin
       if (reset) begin
         fetch_row <= '0;
+        ready_row <= '0;
         flight[b] <= 1'b0;
         slot_valid[b] <= 1'b0;
       end else begin
+        if (ready_step && ready_parity == 1'(b)) begin
+          ready_row <= ready_row + 7'd1;
+        end
         flight[b] <= bank_read[b];
         if (bank_read[b]) begin
           fetch_row <= fetch_row + 7'd1;
@@ -397,7 +441,7 @@ module d2da_rx_channel
 
     always_ff @(posedge clk) begin
       if (bank_read[b]) begin
-        flight_header <= entry_header[fetch_entry[6:0]];
+        flight_header <= entry_header[{fetch_row[5:0], 1'(b)}];
       end
       if (capture[b]) begin
         slot_data[b] <= bank_rdata;
@@ -406,7 +450,7 @@ module d2da_rx_channel
     end
   end
 
-  // BEAT OUTPUT
+  // BEAT ANNOTATION
   // R beats take ID, port and last from the burst queue at the first beat and
   // from the reader's own count after it. B beats carry ID and port in their
   // payload.
@@ -416,59 +460,82 @@ module d2da_rx_channel
   entry_header_t out_header;
   logic [255:0]  out_data;
   logic          out_first;
+  rx_beat_t      incoming;
 
-  assign out_header = slot_header[out_pointer[0]];
-  assign out_data = slot_data[out_pointer[0]];
+  assign out_header = slot_header[out_parity];
+  assign out_data = slot_data[out_parity];
   assign out_first = ~out_header.is_b & (read_left == 8'd0);
 
-  assign beat_valid = slot_valid[out_pointer[0]];
-  assign pop = beat_valid & beat_ready;
-  assign queue_pop = pop & out_first;
-
   always_comb begin
-    beat.is_b = out_header.is_b;
-    beat.resp = out_header.resp;
-    beat.tag = out_header.tag;
-    beat.data = out_data;
+    incoming.is_b = out_header.is_b;
+    incoming.resp = out_header.resp;
+    incoming.tag = out_header.tag;
+    incoming.data = out_data;
     if (out_header.is_b) begin
-      beat.id = out_data[7:0];
-      beat.port = out_data[9:8];
-      beat.last = 1'b1;
+      incoming.id = out_data[7:0];
+      incoming.port = out_data[9:8];
+      incoming.last = 1'b1;
     end else if (out_first) begin
-      beat.id = head_burst.id;
-      beat.port = head_burst.port;
-      beat.last = (head_burst.len == 8'd0);
+      incoming.id = head_burst.id;
+      incoming.port = head_burst.port;
+      incoming.last = (head_burst.len == 8'd0);
     end else begin
-      beat.id = read_id;
-      beat.port = read_port;
-      beat.last = (read_left == 8'd1);
+      incoming.id = read_id;
+      incoming.port = read_port;
+      incoming.last = (read_left == 8'd1);
     end
   end
+
+  // BEAT OUTPUT
+  // The beat crosses the macro band to the response crossbar, so it leaves
+  // from its own register. The skid register takes a beat that arrives while
+  // the output waits, which keeps beat_ready away from the slots and banks.
+  logic          skid_valid;
+  rx_beat_t      skid;
+  logic          head_load;
+  logic          pop;
+
+  assign take = slot_valid[out_parity] & ~skid_valid;
+  assign queue_pop = take & out_first;
+  assign head_load = ~beat_valid | beat_ready;
+  assign pop = beat_valid & beat_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_pointer <= '0;
+      out_parity <= 1'b0;
       read_left <= '0;
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
       credit_free <= 1'b0;
       free_valid <= 1'b0;
     end else begin
-      credit_free <= pop;
-      free_valid <= pop & ~out_header.is_b & beat.last;
-      if (pop) begin
-        out_pointer <= out_pointer + 8'd1;
+      if (take) begin
+        out_parity <= ~out_parity;
       end
-      if (pop && !out_header.is_b) begin
+      if (take && !out_header.is_b) begin
         read_left <= out_first ? head_burst.len : (read_left - 8'd1);
       end
+      if (head_load) begin
+        beat_valid <= skid_valid | take;
+      end
+      skid_valid <= ~head_load & (skid_valid | take);
+      credit_free <= pop;
+      free_valid <= pop & ~beat.is_b & beat.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && out_first) begin
+    if (take && out_first) begin
       read_id <= head_burst.id;
       read_port <= head_burst.port;
     end
-    free_tag <= out_header.tag;
+    if (!skid_valid) begin
+      skid <= incoming;
+    end
+    if (head_load) begin
+      beat <= skid_valid ? skid : incoming;
+    end
+    free_tag <= beat.tag;
   end
 
 endmodule

@@ -64,7 +64,7 @@ module d2da_rx_channel_tb;
   logic           tag_busy [256];
   int             lookups = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (lookup_valid) begin
       lookup_entry <= tracker[lookup_tag];
       lookups <= lookups + 1;
@@ -105,11 +105,11 @@ module d2da_rx_channel_tb;
   int             cycle = 0;
   int             idles = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == 200000) begin
       $display("FAIL d2da_rx_channel_tb: time-out, %0d beats expected, %0d credits", expected.size(), credits);
-      $display("debug out %0d walk %0d ready %0d write %0d slot %b flight %b qcount %0d left %0d", dut.out_pointer, dut.walk_pointer, dut.ready_pointer, dut.write_pointer, dut.slot_valid, dut.flight, dut.queue_count, dut.read_left);
+      $display("debug out %0d walk %0d write %0d slot %b flight %b reserved %0d left %0d skid %0d", dut.out_parity, dut.walk_pointer, dut.write_pointer, dut.slot_valid, dut.flight, dut.queue_reserved, dut.read_left, dut.skid_valid);
       $finish;
     end
   end
@@ -182,7 +182,7 @@ module d2da_rx_channel_tb;
   endtask
 
   // BEAT CHECK
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset && beat_valid && beat_ready) begin
       rx_beat_t want;
       popped <= popped + 1;
@@ -202,7 +202,7 @@ module d2da_rx_channel_tb;
   end
 
   // CREDIT AND FREE CHECK
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset && credit_free) begin
       credits <= credits + 1;
     end
@@ -226,7 +226,7 @@ module d2da_rx_channel_tb;
   int             count_cycles = 0;
   bit             measuring = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (measuring && beat_ready && (stored - popped) >= 8) begin
       count_cycles <= count_cycles + 1;
       if (!beat_valid) begin
@@ -238,7 +238,7 @@ module d2da_rx_channel_tb;
   // Consumer stall pattern, changed by the stimulus.
   int             ready_mode = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     case (ready_mode)
       0: beat_ready <= 1'b1;
       1: beat_ready <= ~beat_ready;
