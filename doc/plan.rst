@@ -428,8 +428,11 @@ up once it has seen the peer and then receives either an init with peer seen set
 then stops sending inits. Because inits carry no sequence number, those still in flight at link-up are harmless,
 and a peer that leaves reset much later is simply waited for. A side accepts sequenced flits, and uses their
 ``ack``, as soon as it has seen the peer's init, even before it is up itself, because the peer may go up first and
-send its first sequenced flit at once. A NAK that arrives before link-up is acted on at the first flit sent after
-it.
+send its first sequenced flit at once. A side that is up sends only idle flits until it has received a good
+non-init flit since link-up (the flit that brought it up counts), and only then sequenced flits. Without that
+rule the link model found a hole: a side that went up first and sent a stored flit at once, then was reset alone,
+could come up again on an init sent before its reset, and the peer would take its old flit. A NAK that arrives
+before link-up is acted on at the first flit sent after it.
 
 While the link is up, the following mean that the peer was reset alone or the link is broken, and are a fatal
 link error:

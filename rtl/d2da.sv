@@ -612,6 +612,7 @@ module d2da
     logic       noninit_received;
     logic       ack_out_of_window;
     logic       peer_seen;
+    logic       link_ready;
     logic [5:0] local_ack;
     logic       nak_request;
     logic       credit_free;
@@ -632,6 +633,7 @@ module d2da
       .noninit_received,
       .ack_out_of_window,
       .link_state       (link_state[c]),
+      .link_ready,
       .peer_seen,
       .fatal            (link_fatal[c])
     );
@@ -644,6 +646,7 @@ module d2da
       .flit             (flit[c]),
       .tx_ready         (tx_ready[c]),
       .link_state       (link_state[c]),
+      .link_ready,
       .peer_seen,
       .local_ack,
       .nak_request,

@@ -9,6 +9,7 @@ module d2da_link_ctrl
   input  logic       noninit_received,
   input  logic       ack_out_of_window,
   output logic [1:0] link_state,
+  output logic       link_ready,
   output logic       peer_seen,
   output logic       fatal
 );
@@ -60,6 +61,11 @@ module d2da_link_ctrl
       endcase
     end
   end
+
+  // A side that is up sends no sequenced flit until the peer has shown, by a
+  // non-init flit, that it is up too. Otherwise a peer reset alone right after
+  // link-up could come up again on an old init and take the old flits.
+  assign link_ready = (link_state == LINK_UP) & noninit_since_up;
 
   assign fatal = (link_state == LINK_ERROR);
 

@@ -13,6 +13,7 @@ module d2da_tx_channel
 
   // LINK STATE
   input  logic [1:0]   link_state,
+  input  logic         link_ready,
   input  logic         peer_seen,
 
   // FROM THE PAIRED RX CHANNEL
@@ -85,7 +86,7 @@ module d2da_tx_channel
   logic          replay_read;
   logic [1:0]    credit_field;
 
-  assign credit_only = link_up & (replay_state == REPLAY_IDLE) & ~flit_valid & ~replay_data_valid & (owed != 8'd0) & (unacked != 6'(MAX_UNACKED));
+  assign credit_only = link_ready & (replay_state == REPLAY_IDLE) & ~flit_valid & ~replay_data_valid & (owed != 8'd0) & (unacked != 6'(MAX_UNACKED));
   assign new_sequenced = link_up & (flit_valid | credit_only);
   assign replay_read = (replay_state == REPLAY_READ) & (replay_pointer != next_seq);
   assign credit_field = (owed > 8'd3) ? 2'd3 : owed[1:0];
@@ -269,7 +270,7 @@ module d2da_tx_channel
     if (reset) begin
       tx_ready <= 1'b0;
     end else begin
-      tx_ready <= link_up & ~replay_busy_next & (unacked_next <= READY_LIMIT);
+      tx_ready <= link_ready & ~replay_busy_next & (unacked_next <= READY_LIMIT);
     end
   end
 
