@@ -169,8 +169,28 @@ The remote adapter must keep these rules:
 Registers
 ---------
 
-Writes to the AHB-Lite slave take no wait state, except WIN_CTRL writes, which take one so that a bad size code
-can be refused, and table commands. Every read takes one wait state, because the read data is registered. Only 32-bit transfers are supported; a
+The AHB-Lite slave registers the address phase and the write data, and drives its response from registers.
+
+.. list-table:: Wait states
+   :header-rows: 1
+
+   * - transfer
+     - wait states
+   * - write, except WIN_CTRL and TBL_CMD
+     - 0
+   * - WIN_CTRL write
+     - 1, then OKAY, or the two-cycle ERROR response for a refused size code
+   * - TBL_CMD write with command 0 or 3
+     - 2
+   * - TBL_CMD write with command 1 or 2
+     - held until the table access is done (6 on an idle port)
+   * - every read
+     - 2
+   * - transfer of another size than 32 bits
+     - none before the two-cycle ERROR response
+
+A read that follows a write to the same register returns the new value. ``ahb_hrdata`` is unknown until the
+first read completes. Only 32-bit transfers are supported; a
 transfer of another size gets an ERROR response. Reads of unmapped addresses return 0, and writes to them are
 ignored, with an OKAY response. Register fields not listed read as 0. An ERROR response takes two cycles, as
 AHB-Lite says.
@@ -239,7 +259,7 @@ refused: the register keeps its value and the transfer ends with an ERROR respon
 its size are ignored.
 
 A TBL_CMD write holds ``ahb_hreadyout`` low until the command is done, which takes one lookup slot from the
-port and a few cycles. A read command leaves the entry in TBL_DATA_LO and TBL_DATA_HI when the transfer ends.
+port. A read command leaves the entry in TBL_DATA_LO and TBL_DATA_HI when the transfer ends.
 
 Where requests meet
 -------------------

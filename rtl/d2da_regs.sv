@@ -51,104 +51,169 @@ module d2da_regs
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [1:0] OP_CLEAR = 2'd3;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     PHASE_IDLE,
-    PHASE_ACCESS,
     PHASE_READ,
-    PHASE_WINDOW_CHECK,
     PHASE_ERROR_FIRST,
     PHASE_ERROR_LAST,
     PHASE_TABLE_START,
     PHASE_TABLE_WAIT
   } phase_t;
 
+  function automatic logic size_refused(input logic [5:0] size_code);
+    return (size_code < MIN_SIZE_CODE) | (size_code > MAX_SIZE_CODE);
+  endfunction
+
   // ADDRESS PHASE
   logic         transfer;
-  logic         map_block;             // 0x1000 to 0x1FFF
-  logic         window_ctrl_address;
-  logic         table_cmd_address;
+  logic         request_pending;       // first data phase cycle
+  logic         first_error;           // first data cycle of a non-word transfer
+  logic         first_read;
+  logic         first_write;
+  logic [15:2]  request_address;
+  logic         request_write;
+  logic         request_word;
+  logic         request_low_block;     // 0x0000 to 0xFFFF
+  logic         request_ctrl_offset;   // WIN_CTRL of a mapped window, bits 15:0
+  logic         request_cmd_offset;    // TBL_CMD, bits 15:0
 
   assign transfer = hsel & hready & htrans[1];
-  assign map_block = haddr[31:12] == 20'h00001;
-  assign window_ctrl_address = map_block & (haddr[3:0] == 4'h8) & (haddr[9:4] < 6'(NUM_WINDOWS));
-  assign table_cmd_address = map_block & (haddr[9:0] == 10'h308);
 
-  // DATA PHASE
-  phase_t       phase;
-  phase_t       phase_next;
-  logic [15:2]  data_address;
-  logic         data_low_block;        // data_address in 0x0000 to 0xFFFF
-  logic         data_write;
-  logic [1:0]   data_port;
-  logic [WINDOW_BITS-1:0] data_window;
-  logic         data_window_mapped;
-  logic [1:0]   command_op [NUM_PORTS];
-  logic [6:0]   command_index [NUM_PORTS];
-  logic         size_refused;
-  logic [1:0]   new_op;
-
-  assign data_port = data_address[11:10];
-  assign data_window = data_address[4 +: WINDOW_BITS];
-  assign data_window_mapped = (data_address[15:12] == 4'h1) & (data_address[9:4] < 6'(NUM_WINDOWS));
-  assign size_refused = (hwdata[5:0] < MIN_SIZE_CODE) | (hwdata[5:0] > MAX_SIZE_CODE);
-  assign new_op = hwdata[9:8];
-
+  // The first_* flags feed only hreadyout and hresp, to keep those output cones
+  // short and apart from the phase logic.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      data_address <= haddr[15:2];
-      data_low_block <= haddr[31:16] == 16'h0000;
-      data_write <= hwrite;
+    if (reset) begin
+      request_pending <= 1'b0;
+      first_error <= 1'b0;
+      first_read <= 1'b0;
+      first_write <= 1'b0;
+    end else begin
+      request_pending <= transfer;
+      first_error <= transfer & (hsize != 3'b010);
+      first_read <= transfer & (hsize == 3'b010) & ~hwrite;
+      first_write <= transfer & (hsize == 3'b010) & hwrite;
     end
   end
+
+  // The address decode is split between these flags and the first data phase
+  // cycle, so that neither the late haddr nor hreadyout sees all of it.
+  always_ff @(posedge clk) begin
+    if (hready) begin
+      request_address <= haddr[15:2];
+      request_write <= hwrite;
+      request_word <= hsize == 3'b010;
+      request_low_block <= haddr[31:16] == 16'h0000;
+      request_ctrl_offset <= (haddr[15:12] == 4'h1) & (haddr[3:0] == 4'h8) & (haddr[9:4] < 6'(NUM_WINDOWS));
+      request_cmd_offset <= (haddr[15:12] == 4'h1) & (haddr[9:0] == 10'h308);
+    end
+  end
+
+  // FIRST DATA PHASE CYCLE
+  logic         request_map_block;     // 0x1000 to 0x1FFF
+  logic         window_ctrl_request;
+  logic         table_cmd_request;
+
+  assign request_map_block = request_low_block & (request_address[15:12] == 4'h1);
+  assign window_ctrl_request = request_low_block & request_ctrl_offset;
+  assign table_cmd_request = request_low_block & request_cmd_offset;
+
+  // WRITE DATA
+  // Writes commit in the cycle after their data phase, from registered hwdata.
+  logic [31:0]  write_data;
+  logic [11:2]  write_address;
+  logic         write_map_block;
+  logic         write_commit;
+  logic [1:0]   write_port;
+  logic [1:0]   new_op;
+
+  assign write_port = write_address[11:10];
+  assign new_op = write_data[9:8];
+
+  always_ff @(posedge clk) begin
+    if (request_pending & request_write) begin
+      write_data <= hwdata;
+      write_address <= request_address[11:2];
+      write_map_block <= request_map_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_commit <= 1'b0;
+    end else begin
+      write_commit <= request_pending & request_write & request_word & ~table_cmd_request;
+    end
+  end
+
+  // RESPONSE
+  phase_t       phase;
+  phase_t       phase_next;
+  logic         window_check;
+  logic         ready_state;
+  logic         error_state;
+
+  assign window_check = (phase == PHASE_IDLE) & request_pending & request_word & request_write & window_ctrl_request;
 
   always_comb begin
     phase_next = phase;
     case (phase)
-      PHASE_WINDOW_CHECK: phase_next = size_refused ? PHASE_ERROR_FIRST : PHASE_IDLE;
-      PHASE_READ: phase_next = PHASE_ACCESS;
+      PHASE_READ: phase_next = PHASE_IDLE;
       PHASE_ERROR_FIRST: phase_next = PHASE_ERROR_LAST;
+      PHASE_ERROR_LAST: phase_next = PHASE_IDLE;
       PHASE_TABLE_START: phase_next = (new_op == OP_WRITE) | (new_op == OP_READ) ? PHASE_TABLE_WAIT : PHASE_IDLE;
-      PHASE_TABLE_WAIT: phase_next = table_done[data_port] ? PHASE_IDLE : PHASE_TABLE_WAIT;
+      PHASE_TABLE_WAIT: phase_next = table_done[write_port] ? PHASE_IDLE : PHASE_TABLE_WAIT;
       default: begin
-        if (~transfer) begin
+        if (~request_pending) begin
           phase_next = PHASE_IDLE;
-        end else if (hsize != 3'b010) begin
-          phase_next = PHASE_ERROR_FIRST;
-        end else if (hwrite & window_ctrl_address) begin
-          phase_next = PHASE_WINDOW_CHECK;
-        end else if (hwrite & table_cmd_address) begin
-          phase_next = PHASE_TABLE_START;
-        end else if (~hwrite) begin
+        end else if (~request_word) begin
+          phase_next = PHASE_ERROR_LAST;
+        end else if (~request_write) begin
           phase_next = PHASE_READ;
+        end else if (table_cmd_request) begin
+          phase_next = PHASE_TABLE_START;
         end else begin
-          phase_next = PHASE_ACCESS;
+          phase_next = PHASE_IDLE;
         end
       end
     endcase
-  end
-
-  // Reads take one wait state, so hrdata leaves a register; the read mux over
-  // every window register cannot meet the AHB output delay. WIN_CTRL writes
-  // take one too, because the size code in the late hwdata decides the response.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= PHASE_IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
-    end else begin
-      phase <= phase_next;
-      hreadyout <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ACCESS) | (phase_next == PHASE_ERROR_LAST);
-      hresp <= (phase_next == PHASE_ERROR_FIRST) | (phase_next == PHASE_ERROR_LAST);
+    if (window_check & size_refused(hwdata[5:0])) begin
+      phase_next = PHASE_ERROR_FIRST;
     end
   end
 
+  // The size code on the bus decides only the response, and it enters the next
+  // phase last, to keep WIN_CTRL at one wait state. The register is written from
+  // write_data a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= PHASE_IDLE;
+      ready_state <= 1'b1;
+      error_state <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      ready_state <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_LAST);
+      error_state <= (phase_next == PHASE_ERROR_FIRST) | (phase_next == PHASE_ERROR_LAST);
+    end
+  end
+
+  assign hreadyout = ready_state & ~first_error & ~first_read & ~(first_write & request_low_block & (request_ctrl_offset | request_cmd_offset));
+  assign hresp = error_state | first_error;
+
   // WINDOW REGISTERS
-  logic         write_access;
+  logic [WINDOW_BITS-1:0] write_window;
+  logic         write_window_mapped;
+  logic         base_low_write;
+  logic         base_high_write;
+  logic         ctrl_write;
   logic         window_enable [NUM_PORTS][NUM_WINDOWS];
   logic [5:0]   window_size [NUM_PORTS][NUM_WINDOWS];
   logic [35:0]  window_base [NUM_PORTS][NUM_WINDOWS];
 
-  assign write_access = (phase == PHASE_ACCESS) & data_write & data_low_block;
+  assign write_window = write_address[4 +: WINDOW_BITS];
+  assign write_window_mapped = write_map_block & (write_address[9:4] < 6'(NUM_WINDOWS));
+  assign base_low_write = write_commit & write_window_mapped & (write_address[3:2] == 2'd0);
+  assign base_high_write = write_commit & write_window_mapped & (write_address[3:2] == 2'd1);
+  assign ctrl_write = write_commit & write_window_mapped & (write_address[3:2] == 2'd2) & ~size_refused(write_data[5:0]);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -156,9 +221,9 @@ module d2da_regs
         if (reset) begin
           window_enable[p][w] <= 1'b0;
           window_size[p][w] <= '0;
-        end else if ((phase == PHASE_WINDOW_CHECK) & ~size_refused & (data_port == 2'(p)) & (data_window == WINDOW_BITS'(w))) begin
-          window_enable[p][w] <= hwdata[31];
-          window_size[p][w] <= hwdata[5:0];
+        end else if (ctrl_write & (write_port == 2'(p)) & (write_window == WINDOW_BITS'(w))) begin
+          window_enable[p][w] <= write_data[31];
+          window_size[p][w] <= write_data[5:0];
         end
       end
     end
@@ -167,12 +232,12 @@ module d2da_regs
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int w = 0; w < NUM_WINDOWS; w++) begin
-        if (write_access & data_window_mapped & (data_port == 2'(p)) & (data_window == WINDOW_BITS'(w))) begin
-          if (data_address[3:2] == 2'd0) begin
-            window_base[p][w][19:0] <= hwdata[31:12];
+        if ((write_port == 2'(p)) & (write_window == WINDOW_BITS'(w))) begin
+          if (base_low_write) begin
+            window_base[p][w][19:0] <= write_data[31:12];
           end
-          if (data_address[3:2] == 2'd1) begin
-            window_base[p][w][35:20] <= hwdata[15:0];
+          if (base_high_write) begin
+            window_base[p][w][35:20] <= write_data[15:0];
           end
         end
       end
@@ -191,10 +256,12 @@ module d2da_regs
 
   // TABLE ACCESS
   logic         table_data_write;
+  logic [1:0]   command_op [NUM_PORTS];
+  logic [6:0]   command_index [NUM_PORTS];
   logic [31:0]  table_data_low [NUM_PORTS];
   logic [31:0]  table_data_high [NUM_PORTS];
 
-  assign table_data_write = write_access & (data_address[15:12] == 4'h1) & (data_address[9:3] == 7'b1100000);
+  assign table_data_write = write_commit & write_map_block & (write_address[9:3] == 7'b1100000);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -203,13 +270,13 @@ module d2da_regs
         command_op[p] <= '0;
         command_index[p] <= '0;
         table_valid[p] <= '0;
-      end else if (data_port == 2'(p)) begin
+      end else if (write_port == 2'(p)) begin
         if (phase == PHASE_TABLE_START) begin
           command_op[p] <= new_op;
-          command_index[p] <= hwdata[6:0];
+          command_index[p] <= write_data[6:0];
           table_request[p] <= (new_op == OP_WRITE) | (new_op == OP_READ);
           if (new_op == OP_CLEAR) begin
-            table_valid[p][hwdata[6:0]] <= 1'b0;
+            table_valid[p][write_data[6:0]] <= 1'b0;
           end
         end
         if ((phase == PHASE_TABLE_WAIT) & table_done[p]) begin
@@ -224,14 +291,14 @@ module d2da_regs
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if ((phase == PHASE_TABLE_WAIT) & table_done[p] & (data_port == 2'(p)) & (command_op[p] == OP_READ)) begin
+      if ((phase == PHASE_TABLE_WAIT) & table_done[p] & (write_port == 2'(p)) & (command_op[p] == OP_READ)) begin
         table_data_low[p] <= table_rdata[p][31:0];
         table_data_high[p] <= table_rdata[p][63:32];
-      end else if (table_data_write & (data_port == 2'(p))) begin
-        if (~data_address[2]) begin
-          table_data_low[p] <= hwdata;
+      end else if (table_data_write & (write_port == 2'(p))) begin
+        if (~write_address[2]) begin
+          table_data_low[p] <= write_data;
         end else begin
-          table_data_high[p] <= hwdata;
+          table_data_high[p] <= write_data;
         end
       end
     end
@@ -270,9 +337,23 @@ module d2da_regs
     end
   end
 
-  // READ DATA
-  logic [31:0]  read_data;
+  // READ SELECT
+  // A read takes two wait states. The first decodes the address and samples the
+  // status, the counters and TBL_CMD, which no write still to commit can change.
+  // Window and table data registers are muxed in the second, after the write in
+  // the cycle before the read has committed.
+  logic [1:0]   request_port;
+  logic         request_status_block;
+  logic         request_window_mapped;
+  logic         request_table_block;
   logic [31:0]  link_status;
+  logic         command_valid [NUM_PORTS];
+  logic [31:0]  early_data;
+
+  assign request_port = request_address[11:10];
+  assign request_status_block = request_low_block & (request_address[15:6] == '0);
+  assign request_window_mapped = request_map_block & (request_address[9:4] < 6'(NUM_WINDOWS));
+  assign request_table_block = request_map_block & (request_address[9:4] == 6'h30);
 
   always_comb begin
     link_status = '0;
@@ -283,39 +364,89 @@ module d2da_regs
   end
 
   always_comb begin
-    read_data = '0;
-    if (data_low_block & (data_address[15:12] == 4'h0) & (data_address[11:6] == '0)) begin
-      case (data_address[5:2])
-        4'h0: read_data = ID_VALUE;
-        4'h1: read_data = link_status;
-        4'h4, 4'h5, 4'h6, 4'h7: read_data = {16'h0000, crc_errors[data_address[3:2]]};
-        4'h8, 4'h9, 4'hA, 4'hB: read_data = {16'h0000, replays[data_address[3:2]]};
-        4'hC, 4'hD, 4'hE, 4'hF: read_data = {16'h0000, decerrs[data_address[3:2]]};
-        default: read_data = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      command_valid[p] = table_valid[p][command_index[p]];
+    end
+  end
+
+  always_comb begin
+    early_data = '0;
+    if (request_status_block) begin
+      case (request_address[5:2])
+        4'h0: early_data = ID_VALUE;
+        4'h1: early_data = link_status;
+        4'h4, 4'h5, 4'h6, 4'h7: early_data = {16'h0000, crc_errors[request_address[3:2]]};
+        4'h8, 4'h9, 4'hA, 4'hB: early_data = {16'h0000, replays[request_address[3:2]]};
+        4'hC, 4'hD, 4'hE, 4'hF: early_data = {16'h0000, decerrs[request_address[3:2]]};
+        default: early_data = '0;
       endcase
     end
-    if (data_low_block & data_window_mapped) begin
-      case (data_address[3:2])
-        2'd0: read_data = {window_base[data_port][data_window][19:0], 12'h000};
-        2'd1: read_data = {16'h0000, window_base[data_port][data_window][35:20]};
-        2'd2: read_data = {window_enable[data_port][data_window], 25'd0, window_size[data_port][data_window]};
-        default: read_data = '0;
-      endcase
+    if (request_table_block & (request_address[3:2] == 2'd2)) begin
+      early_data = {command_valid[request_port], 21'd0, command_op[request_port], 1'b0, command_index[request_port]};
     end
-    if (data_low_block & (data_address[15:12] == 4'h1) & (data_address[9:4] == 6'h30)) begin
-      case (data_address[3:2])
-        2'd0: read_data = table_data_low[data_port];
-        2'd1: read_data = table_data_high[data_port];
-        2'd2: read_data = {table_valid[data_port][command_index[data_port]], 21'd0, command_op[data_port], 1'b0, command_index[data_port]};
-        default: read_data = '0;
-      endcase
+  end
+
+  logic [31:0]  read_early;
+  logic         read_base_low;
+  logic         read_base_high;
+  logic         read_ctrl;
+  logic         read_window [NUM_PORTS][NUM_WINDOWS];  // one-hot
+  logic         read_table_low [NUM_PORTS];            // one-hot
+  logic         read_table_high [NUM_PORTS];           // one-hot
+
+  always_ff @(posedge clk) begin
+    if (request_pending & ~request_write) begin
+      read_early <= early_data;
+      read_base_low <= request_address[3:2] == 2'd0;
+      read_base_high <= request_address[3:2] == 2'd1;
+      read_ctrl <= request_address[3:2] == 2'd2;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int w = 0; w < NUM_WINDOWS; w++) begin
+          read_window[p][w] <= request_window_mapped & (request_port == 2'(p)) & (request_address[4 +: WINDOW_BITS] == WINDOW_BITS'(w));
+        end
+        read_table_low[p] <= request_table_block & (request_port == 2'(p)) & (request_address[3:2] == 2'd0);
+        read_table_high[p] <= request_table_block & (request_port == 2'(p)) & (request_address[3:2] == 2'd1);
+      end
+    end
+  end
+
+  // READ DATA
+  logic         entry_enable;
+  logic [5:0]   entry_size;
+  logic [35:0]  entry_base;
+  logic [31:0]  read_data;
+
+  always_comb begin
+    entry_enable = 1'b0;
+    entry_size = '0;
+    entry_base = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int w = 0; w < NUM_WINDOWS; w++) begin
+        entry_enable = entry_enable | (read_window[p][w] & window_enable[p][w]);
+        entry_size = entry_size | ({6{read_window[p][w]}} & window_size[p][w]);
+        entry_base = entry_base | ({36{read_window[p][w]}} & window_base[p][w]);
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = read_early;
+    if (read_base_low) begin
+      read_data = read_data | {entry_base[19:0], 12'h000};
+    end
+    if (read_base_high) begin
+      read_data = read_data | {16'h0000, entry_base[35:20]};
+    end
+    if (read_ctrl) begin
+      read_data = read_data | {entry_enable, 25'd0, entry_size};
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_data = read_data | ({32{read_table_low[p]}} & table_data_low[p]) | ({32{read_table_high[p]}} & table_data_high[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      hrdata <= '0;
-    end else if (phase == PHASE_READ) begin
+    if (phase == PHASE_READ) begin
       hrdata <= read_data;
     end
   end
