@@ -23,21 +23,63 @@
     "rtl/d2da.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "d2da_tb",
-    "files": ["tb/d2da_ref_pkg.sv", "tb/d2da_remote.sv", "tb/d2da_tb.sv"],
+    "files": [
+      "tb/d2da_ref_pkg.sv",
+      "tb/d2da_remote.sv",
+      "tb/d2da_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=replay",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=order",
+      "+test=map",
+      "+test=credit",
+      "+test=reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/d2da_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram7_64x28", "fakeram7_256x34"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/d2da_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Advanced Interface Bus (AIB) Die-to-Die PHY Deep Dive"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/d2da_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Advanced Interface Bus (AIB) Die-to-Die PHY Deep Dive"
+    ]
+  }
 }

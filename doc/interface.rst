@@ -126,7 +126,9 @@ lengths of AXI4 are passed on unchanged to the remote. Requests must not cross a
 
 - A port accepts nothing (``awready``, ``wready`` and ``arready`` low) while its logic is in reset, until all four
   links are up, and after a fatal link error. R and B responses still leave while the links are up.
-- A port takes its next AW only after the previous write's last W beat. AR requests are taken between W beats.
+- The AW, W and AR input registers each hold up to two transfers, so a port may take up to two AWs while an
+  earlier write's W beats are still arriving. It passes the next AW on to its stream only after the previous
+  write's last W beat, and AR requests enter the stream between W beats.
 - Write data may come before, with or after its AW, as AXI4 allows. W beats ahead of their AW wait in the W input
   register and hold ``wready`` low.
 - R beats of one burst are never interleaved with beats of another burst. Bursts of different IDs may complete

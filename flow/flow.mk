@@ -103,6 +103,7 @@ $(FLOW_BUILD)/d2da_placed.png: $(FLOW_BUILD)/d2da_placed.def flow/image.tcl
 	set -o pipefail; QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	  $(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl 2>&1 | tee $(FLOW_BUILD)/image.log
 	test -s $@
+	convert $@ -resize 800x $(FLOW_BUILD)/d2da_placed_small.png
 
 # FLOORPLAN AND SCAN CHECK
 $(FLOW_BUILD)/check_floorplan.txt: $(FLOW_BUILD)/d2da_placed.def $(FLOW_BUILD)/floorplan_plan.json \
@@ -121,3 +122,75 @@ place-global: $(FLOW_BUILD)/d2da_global.odb
 place: $(FLOW_BUILD)/d2da_placed.odb
 layout-image: $(FLOW_BUILD)/d2da_placed.png
 check-floorplan: $(FLOW_BUILD)/check_floorplan.txt
+
+# CLOCK TREE
+CTS_INPUTS = $(FLOW_BUILD)/d2da_placed.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/cts.tcl
+
+$(FLOW_BUILD)/d2da_cts.hash: $(CTS_INPUTS) flow-force
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/d2da_cts.odb $(FLOW_BUILD)/d2da_cts.def $(FLOW_BUILD)/d2da_cts.v &: $(FLOW_BUILD)/d2da_cts.hash
+	rm -f $(FLOW_BUILD)/d2da_cts.odb $(FLOW_BUILD)/d2da_cts.def $(FLOW_BUILD)/d2da_cts.v
+	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_cts.log
+
+# ROUTING
+ROUTE_INPUTS = $(FLOW_BUILD)/d2da_cts.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/route.tcl
+
+$(FLOW_BUILD)/d2da_route.hash: $(ROUTE_INPUTS) flow-force
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def &: $(FLOW_BUILD)/d2da_route.hash
+	rm -f $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def
+	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_route.log
+
+# FINAL VIEWS
+FINAL_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/final.tcl
+
+$(FLOW_BUILD)/d2da_final.hash: $(FINAL_INPUTS) flow-force
+	$(call hash_inputs,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.def $(FLOW_BUILD)/d2da_final.v &: $(FLOW_BUILD)/d2da_final.hash
+	rm -f $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.def $(FLOW_BUILD)/d2da_final.v
+	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_final.log
+
+# GDS
+GDS_PYTHON ?= $(PYTHON_EXE)
+CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_INPUTS = $(FLOW_BUILD)/d2da_final.def $(PLATFORM_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt flow/gds.py
+
+$(FLOW_BUILD)/d2da_final.gds.hash: $(GDS_INPUTS) flow-force
+	$(call hash_inputs,$(GDS_INPUTS))
+
+$(FLOW_BUILD)/d2da_final.gds: $(FLOW_BUILD)/d2da_final.gds.hash
+	rm -f $@
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/d2da_final.def --top d2da \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --out $@ 2>&1 | tee $(FLOW_BUILD)/d2da_gds.log
+
+# ROUTED LAYOUT PICTURE
+$(FLOW_BUILD)/d2da_final.png: $(FLOW_BUILD)/d2da_final.def flow/final_image.tcl
+	rm -f $@
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	  $(LAYOUT_VIEWER) -no_splash -exit flow/final_image.tcl 2>&1 | tee $(FLOW_BUILD)/final_image.log
+	test -s $@
+
+# CLOCK AND VT MEASUREMENTS
+# Each report is kept only when its check passes.
+$(FLOW_BUILD)/d2da_final_clock.txt: $(FLOW_BUILD)/d2da_final.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/clock_report.tcl
+	rm -f $@
+	set -o pipefail; CLOCK_DB=$(FLOW_BUILD)/d2da_final.odb CLOCK_REPORT=$@.new $(FLOW_ENV) \
+	  taskset -c $(FLOW_CPUS) $(PNR) flow/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
+	mv $@.new $@
+
+$(FLOW_BUILD)/d2da_final_vt.txt: $(FLOW_BUILD)/d2da_final.def flow/vt_share.py
+	set -o pipefail; $(FLOW_PYTHON) flow/vt_share.py $(FLOW_BUILD)/d2da_final.def | tee $@.new
+	mv $@.new $@
+
+.PHONY: cts route final gds layout-final clock-report vt-share
+cts: $(FLOW_BUILD)/d2da_cts.odb
+route: $(FLOW_BUILD)/d2da_route.odb
+final: $(FLOW_BUILD)/d2da_final.odb
+gds: $(FLOW_BUILD)/d2da_final.gds
+layout-final: $(FLOW_BUILD)/d2da_final.png
+clock-report: $(FLOW_BUILD)/d2da_final_clock.txt
+vt-share: $(FLOW_BUILD)/d2da_final_vt.txt

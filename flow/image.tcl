@@ -14,7 +14,3 @@ save_image -width 2400 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/d2da_placed.png
 
-# Small copy for the README
-save_image -width 800 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/d2da_placed_small.png

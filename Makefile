@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/d2da.toml
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/pnr.mk
+include flow/flow.mk
+include tb/bench.mk
+-include model/model.mk
+
+# SIGN-OFF CHECKS
+.PHONY: check-function early ci signoff
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_global.def --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci: check-function place-global check-floorplan equiv early
+
+# FULL RUN
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
