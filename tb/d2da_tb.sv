@@ -1,0 +1,2414 @@
+module d2da_tb;
+  import d2da_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic remote_reset = 1'b1;
+  real  period_ns = 0.889;
+
+  initial begin
+    longint high_ps;
+    longint low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = longint'(period_ns * 1000.0) / 2;
+    low_ps = longint'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // AXI PORTS
+  logic [7:0]   awid [PORTS];
+  logic [47:0]  awaddr [PORTS];
+  logic [7:0]   awlen [PORTS];
+  logic [2:0]   awsize [PORTS];
+  logic [1:0]   awburst [PORTS];
+  logic         awlock [PORTS];
+  logic [3:0]   awcache [PORTS];
+  logic [2:0]   awprot [PORTS];
+  logic [3:0]   awqos [PORTS];
+  logic         awvalid [PORTS];
+  logic         awready [PORTS];
+  logic [255:0] wdata [PORTS];
+  logic [31:0]  wstrb [PORTS];
+  logic         wlast [PORTS];
+  logic         wvalid [PORTS];
+  logic         wready [PORTS];
+  logic [7:0]   bid [PORTS];
+  logic [1:0]   bresp [PORTS];
+  logic         bvalid [PORTS];
+  logic         bready [PORTS];
+  logic [7:0]   arid [PORTS];
+  logic [47:0]  araddr [PORTS];
+  logic [7:0]   arlen [PORTS];
+  logic [2:0]   arsize [PORTS];
+  logic [1:0]   arburst [PORTS];
+  logic         arlock [PORTS];
+  logic [3:0]   arcache [PORTS];
+  logic [2:0]   arprot [PORTS];
+  logic [3:0]   arqos [PORTS];
+  logic         arvalid [PORTS];
+  logic         arready [PORTS];
+  logic [7:0]   rid [PORTS];
+  logic [255:0] rdata [PORTS];
+  logic [1:0]   rresp [PORTS];
+  logic         rlast [PORTS];
+  logic         rvalid [PORTS];
+  logic         rready [PORTS];
+
+  // PHY CHANNELS
+  logic [3:0][299:0] phy_tx_data;
+  logic [3:0]        phy_tx_valid;
+  logic [3:0][299:0] phy_rx_data;
+  logic [3:0]        phy_rx_valid;
+
+  // AHB-LITE
+  logic        ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [2:0]  ahb_hburst = 3'b000;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // PIN COPIES
+  // Inputs change at the falling edge, half a cycle away from the edge that samples them, so
+  // that no simulator order of events at the rising edge can matter.
+  logic [7:0]    pin_awid [PORTS];
+  logic [47:0]   pin_awaddr [PORTS];
+  logic [7:0]    pin_awlen [PORTS];
+  logic [2:0]    pin_awsize [PORTS];
+  logic [1:0]    pin_awburst [PORTS];
+  logic          pin_awlock [PORTS];
+  logic [3:0]    pin_awcache [PORTS];
+  logic [2:0]    pin_awprot [PORTS];
+  logic [3:0]    pin_awqos [PORTS];
+  logic          pin_awvalid [PORTS];
+  logic [255:0]  pin_wdata [PORTS];
+  logic [31:0]   pin_wstrb [PORTS];
+  logic          pin_wlast [PORTS];
+  logic          pin_wvalid [PORTS];
+  logic          pin_bready [PORTS];
+  logic [7:0]    pin_arid [PORTS];
+  logic [47:0]   pin_araddr [PORTS];
+  logic [7:0]    pin_arlen [PORTS];
+  logic [2:0]    pin_arsize [PORTS];
+  logic [1:0]    pin_arburst [PORTS];
+  logic          pin_arlock [PORTS];
+  logic [3:0]    pin_arcache [PORTS];
+  logic [2:0]    pin_arprot [PORTS];
+  logic [3:0]    pin_arqos [PORTS];
+  logic          pin_arvalid [PORTS];
+  logic          pin_rready [PORTS];
+  logic [3:0][299:0] pin_phy_rx_data;
+  logic [3:0]        pin_phy_rx_valid;
+  logic              pin_rst_n = 1'b0;
+  logic          pin_ahb_hsel;
+  logic [31:0]   pin_ahb_haddr;
+  logic [1:0]    pin_ahb_htrans;
+  logic          pin_ahb_hwrite;
+  logic [2:0]    pin_ahb_hsize;
+  logic [2:0]    pin_ahb_hburst;
+  logic [3:0]    pin_ahb_hprot;
+  logic [31:0]   pin_ahb_hwdata;
+
+  always @(negedge clk) begin
+    pin_awid <= awid;
+    pin_awaddr <= awaddr;
+    pin_awlen <= awlen;
+    pin_awsize <= awsize;
+    pin_awburst <= awburst;
+    pin_awlock <= awlock;
+    pin_awcache <= awcache;
+    pin_awprot <= awprot;
+    pin_awqos <= awqos;
+    pin_awvalid <= awvalid;
+    pin_wdata <= wdata;
+    pin_wstrb <= wstrb;
+    pin_wlast <= wlast;
+    pin_wvalid <= wvalid;
+    pin_bready <= bready;
+    pin_arid <= arid;
+    pin_araddr <= araddr;
+    pin_arlen <= arlen;
+    pin_arsize <= arsize;
+    pin_arburst <= arburst;
+    pin_arlock <= arlock;
+    pin_arcache <= arcache;
+    pin_arprot <= arprot;
+    pin_arqos <= arqos;
+    pin_arvalid <= arvalid;
+    pin_rready <= rready;
+    pin_phy_rx_data <= phy_rx_data;
+    pin_phy_rx_valid <= phy_rx_valid;
+    pin_rst_n <= rst_n;
+    pin_ahb_hsel <= ahb_hsel;
+    pin_ahb_haddr <= ahb_haddr;
+    pin_ahb_htrans <= ahb_htrans;
+    pin_ahb_hwrite <= ahb_hwrite;
+    pin_ahb_hsize <= ahb_hsize;
+    pin_ahb_hburst <= ahb_hburst;
+    pin_ahb_hprot <= ahb_hprot;
+    pin_ahb_hwdata <= ahb_hwdata;
+  end
+
+  // DESIGN AND REMOTE ADAPTER
+  d2da dut (
+    .clk,
+    .rst_n              (pin_rst_n),
+
+    .axi0_awid     (pin_awid[0]),
+    .axi0_awaddr   (pin_awaddr[0]),
+    .axi0_awlen    (pin_awlen[0]),
+    .axi0_awsize   (pin_awsize[0]),
+    .axi0_awburst  (pin_awburst[0]),
+    .axi0_awlock   (pin_awlock[0]),
+    .axi0_awcache  (pin_awcache[0]),
+    .axi0_awprot   (pin_awprot[0]),
+    .axi0_awqos    (pin_awqos[0]),
+    .axi0_awvalid  (pin_awvalid[0]),
+    .axi0_awready  (awready[0]),
+    .axi0_wdata    (pin_wdata[0]),
+    .axi0_wstrb    (pin_wstrb[0]),
+    .axi0_wlast    (pin_wlast[0]),
+    .axi0_wvalid   (pin_wvalid[0]),
+    .axi0_wready   (wready[0]),
+    .axi0_bid      (bid[0]),
+    .axi0_bresp    (bresp[0]),
+    .axi0_bvalid   (bvalid[0]),
+    .axi0_bready   (pin_bready[0]),
+    .axi0_arid     (pin_arid[0]),
+    .axi0_araddr   (pin_araddr[0]),
+    .axi0_arlen    (pin_arlen[0]),
+    .axi0_arsize   (pin_arsize[0]),
+    .axi0_arburst  (pin_arburst[0]),
+    .axi0_arlock   (pin_arlock[0]),
+    .axi0_arcache  (pin_arcache[0]),
+    .axi0_arprot   (pin_arprot[0]),
+    .axi0_arqos    (pin_arqos[0]),
+    .axi0_arvalid  (pin_arvalid[0]),
+    .axi0_arready  (arready[0]),
+    .axi0_rid      (rid[0]),
+    .axi0_rdata    (rdata[0]),
+    .axi0_rresp    (rresp[0]),
+    .axi0_rlast    (rlast[0]),
+    .axi0_rvalid   (rvalid[0]),
+    .axi0_rready   (pin_rready[0]),
+
+    .axi1_awid     (pin_awid[1]),
+    .axi1_awaddr   (pin_awaddr[1]),
+    .axi1_awlen    (pin_awlen[1]),
+    .axi1_awsize   (pin_awsize[1]),
+    .axi1_awburst  (pin_awburst[1]),
+    .axi1_awlock   (pin_awlock[1]),
+    .axi1_awcache  (pin_awcache[1]),
+    .axi1_awprot   (pin_awprot[1]),
+    .axi1_awqos    (pin_awqos[1]),
+    .axi1_awvalid  (pin_awvalid[1]),
+    .axi1_awready  (awready[1]),
+    .axi1_wdata    (pin_wdata[1]),
+    .axi1_wstrb    (pin_wstrb[1]),
+    .axi1_wlast    (pin_wlast[1]),
+    .axi1_wvalid   (pin_wvalid[1]),
+    .axi1_wready   (wready[1]),
+    .axi1_bid      (bid[1]),
+    .axi1_bresp    (bresp[1]),
+    .axi1_bvalid   (bvalid[1]),
+    .axi1_bready   (pin_bready[1]),
+    .axi1_arid     (pin_arid[1]),
+    .axi1_araddr   (pin_araddr[1]),
+    .axi1_arlen    (pin_arlen[1]),
+    .axi1_arsize   (pin_arsize[1]),
+    .axi1_arburst  (pin_arburst[1]),
+    .axi1_arlock   (pin_arlock[1]),
+    .axi1_arcache  (pin_arcache[1]),
+    .axi1_arprot   (pin_arprot[1]),
+    .axi1_arqos    (pin_arqos[1]),
+    .axi1_arvalid  (pin_arvalid[1]),
+    .axi1_arready  (arready[1]),
+    .axi1_rid      (rid[1]),
+    .axi1_rdata    (rdata[1]),
+    .axi1_rresp    (rresp[1]),
+    .axi1_rlast    (rlast[1]),
+    .axi1_rvalid   (rvalid[1]),
+    .axi1_rready   (pin_rready[1]),
+
+    .axi2_awid     (pin_awid[2]),
+    .axi2_awaddr   (pin_awaddr[2]),
+    .axi2_awlen    (pin_awlen[2]),
+    .axi2_awsize   (pin_awsize[2]),
+    .axi2_awburst  (pin_awburst[2]),
+    .axi2_awlock   (pin_awlock[2]),
+    .axi2_awcache  (pin_awcache[2]),
+    .axi2_awprot   (pin_awprot[2]),
+    .axi2_awqos    (pin_awqos[2]),
+    .axi2_awvalid  (pin_awvalid[2]),
+    .axi2_awready  (awready[2]),
+    .axi2_wdata    (pin_wdata[2]),
+    .axi2_wstrb    (pin_wstrb[2]),
+    .axi2_wlast    (pin_wlast[2]),
+    .axi2_wvalid   (pin_wvalid[2]),
+    .axi2_wready   (wready[2]),
+    .axi2_bid      (bid[2]),
+    .axi2_bresp    (bresp[2]),
+    .axi2_bvalid   (bvalid[2]),
+    .axi2_bready   (pin_bready[2]),
+    .axi2_arid     (pin_arid[2]),
+    .axi2_araddr   (pin_araddr[2]),
+    .axi2_arlen    (pin_arlen[2]),
+    .axi2_arsize   (pin_arsize[2]),
+    .axi2_arburst  (pin_arburst[2]),
+    .axi2_arlock   (pin_arlock[2]),
+    .axi2_arcache  (pin_arcache[2]),
+    .axi2_arprot   (pin_arprot[2]),
+    .axi2_arqos    (pin_arqos[2]),
+    .axi2_arvalid  (pin_arvalid[2]),
+    .axi2_arready  (arready[2]),
+    .axi2_rid      (rid[2]),
+    .axi2_rdata    (rdata[2]),
+    .axi2_rresp    (rresp[2]),
+    .axi2_rlast    (rlast[2]),
+    .axi2_rvalid   (rvalid[2]),
+    .axi2_rready   (pin_rready[2]),
+
+    .axi3_awid     (pin_awid[3]),
+    .axi3_awaddr   (pin_awaddr[3]),
+    .axi3_awlen    (pin_awlen[3]),
+    .axi3_awsize   (pin_awsize[3]),
+    .axi3_awburst  (pin_awburst[3]),
+    .axi3_awlock   (pin_awlock[3]),
+    .axi3_awcache  (pin_awcache[3]),
+    .axi3_awprot   (pin_awprot[3]),
+    .axi3_awqos    (pin_awqos[3]),
+    .axi3_awvalid  (pin_awvalid[3]),
+    .axi3_awready  (awready[3]),
+    .axi3_wdata    (pin_wdata[3]),
+    .axi3_wstrb    (pin_wstrb[3]),
+    .axi3_wlast    (pin_wlast[3]),
+    .axi3_wvalid   (pin_wvalid[3]),
+    .axi3_wready   (wready[3]),
+    .axi3_bid      (bid[3]),
+    .axi3_bresp    (bresp[3]),
+    .axi3_bvalid   (bvalid[3]),
+    .axi3_bready   (pin_bready[3]),
+    .axi3_arid     (pin_arid[3]),
+    .axi3_araddr   (pin_araddr[3]),
+    .axi3_arlen    (pin_arlen[3]),
+    .axi3_arsize   (pin_arsize[3]),
+    .axi3_arburst  (pin_arburst[3]),
+    .axi3_arlock   (pin_arlock[3]),
+    .axi3_arcache  (pin_arcache[3]),
+    .axi3_arprot   (pin_arprot[3]),
+    .axi3_arqos    (pin_arqos[3]),
+    .axi3_arvalid  (pin_arvalid[3]),
+    .axi3_arready  (arready[3]),
+    .axi3_rid      (rid[3]),
+    .axi3_rdata    (rdata[3]),
+    .axi3_rresp    (rresp[3]),
+    .axi3_rlast    (rlast[3]),
+    .axi3_rvalid   (rvalid[3]),
+    .axi3_rready   (pin_rready[3]),
+
+    .phy_tx0_data   (phy_tx_data[0]),
+    .phy_tx0_valid  (phy_tx_valid[0]),
+    .phy_rx0_data   (pin_phy_rx_data[0]),
+    .phy_rx0_valid  (pin_phy_rx_valid[0]),
+
+    .phy_tx1_data   (phy_tx_data[1]),
+    .phy_tx1_valid  (phy_tx_valid[1]),
+    .phy_rx1_data   (pin_phy_rx_data[1]),
+    .phy_rx1_valid  (pin_phy_rx_valid[1]),
+
+    .phy_tx2_data   (phy_tx_data[2]),
+    .phy_tx2_valid  (phy_tx_valid[2]),
+    .phy_rx2_data   (pin_phy_rx_data[2]),
+    .phy_rx2_valid  (pin_phy_rx_valid[2]),
+
+    .phy_tx3_data   (phy_tx_data[3]),
+    .phy_tx3_valid  (phy_tx_valid[3]),
+    .phy_rx3_data   (pin_phy_rx_data[3]),
+    .phy_rx3_valid  (pin_phy_rx_valid[3]),
+    .ahb_hsel           (pin_ahb_hsel),
+    .ahb_haddr          (pin_ahb_haddr),
+    .ahb_htrans         (pin_ahb_htrans),
+    .ahb_hwrite         (pin_ahb_hwrite),
+    .ahb_hsize          (pin_ahb_hsize),
+    .ahb_hburst         (pin_ahb_hburst),
+    .ahb_hprot          (pin_ahb_hprot),
+    .ahb_hwdata         (pin_ahb_hwdata),
+    .ahb_hready,
+    .ahb_hreadyout,
+    .ahb_hresp,
+    .ahb_hrdata,
+
+    .scan_en            (1'b0),
+    .scan_in            (16'h0000),
+    .scan_out
+  );
+
+  d2da_remote u_remote (
+    .clk,
+    .reset              (remote_reset),
+    .from_adapter_data  (phy_tx_data),
+    .from_adapter_valid (phy_tx_valid),
+    .to_adapter_data    (phy_rx_data),
+    .to_adapter_valid   (phy_rx_valid)
+  );
+
+  // ADDRESS PLAN
+  localparam logic [47:0] LOCAL_BASE = 48'h0010_0000_0000;   // window 0, 32 MiB segments
+  localparam logic [47:0] SMALL_BASE = 48'h0020_0000_0000;   // window 1, smallest size
+  localparam logic [47:0] EXTRA_BASE = 48'h0030_0000_0000;   // window 2, 1 MiB, added during traffic
+  localparam int          EXTRA_SIZE_CODE = 20;
+  localparam logic [47:0] MISS_BASE = 48'h0700_0000_0000;
+  localparam int          MAP_SPREAD = 0;                      // segment k to channel k mod 4
+  localparam int          MAP_OWN = 1;                         // every segment to the port's own channel
+
+  function automatic int window0_size_code();
+    return 25 + segment_bits();
+  endfunction
+
+  function automatic logic [47:0] remote_base(input int port, input int segment);
+    return 48'h4000_0000_0000 | (48'(port) << 40) | (48'(segment) << 32);
+  endfunction
+
+  function automatic logic [47:0] small_remote_base(input int port, input int segment);
+    return 48'h5000_0000_0000 | (48'(port) << 40) | (48'(segment) << 16);
+  endfunction
+
+  function automatic logic [47:0] extra_remote_base(input int port, input int segment);
+    return 48'h6000_0000_0000 | (48'(port) << 40) | (48'(segment) << 20);
+  endfunction
+
+  // TRANSACTIONS
+  typedef struct {
+    int           serial;
+    int           port;
+    bit           write;
+    logic [7:0]   id;
+    logic [47:0]  addr;
+    logic [7:0]   len;
+    logic [2:0]   size;
+    logic [1:0]   burst;
+    logic         lock;
+    logic [3:0]   cache;
+    logic [2:0]   prot;
+    logic [3:0]   qos;
+    bit           partial;                 // random strobes within the active lanes
+    int           w_after_aw;              // W waits until this many AWs of the port were offered
+    longint       not_before;
+    bit           translated;
+    translation_t translation;
+    logic [1:0]   expected_resp;
+    bit           resp_given;
+    bit           marked;
+    int           beats_sent;
+    int           beats_received;
+    bit           address_taken;
+    longint       taken_cycle;
+    longint       done_cycle;
+    bit           done;
+  } transaction_t;
+
+  transaction_t transactions [int];
+  int           next_serial = 1;
+  int           read_queue [PORTS][$];
+  int           write_address_queue [PORTS][$];
+  int           write_data_queue [PORTS][$];
+  int           reads_open [PORTS][256][$];
+  int           writes_open [PORTS][256][$];
+  int           completed [PORTS][$];
+  int           open_count [PORTS];
+  int           open_reads [PORTS];
+  int           max_open_reads [PORTS];
+  int           reads_taken [PORTS];
+  int           writes_taken [PORTS];
+  int           write_addresses_made [PORTS];
+  int           write_addresses_offered [PORTS];
+  int           decerrs_seen [PORTS];
+  bit           r_burst_open [PORTS];
+  logic [7:0]   r_burst_id [PORTS];
+  int           read_busy [logic [42:0]];
+  int           write_busy [logic [42:0]];
+
+  // MASTER SETTINGS
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_ROTATE = 3;
+
+  bit          master_enable [PORTS];
+  int          generator [PORTS];
+  int          ready_percent [PORTS];
+  logic [7:0]  segment_mask [PORTS];
+  logic [47:0] generator_base [PORTS];
+  int          generator_segment_bits [PORTS];
+  int          generator_depth = 6;
+  int          offer_gap_percent = 0;
+  int          write_percent = 35;
+  int          decerr_percent = 0;
+  int          slverr_percent = 0;
+  int          slow_percent = 20;
+  int          partial_percent = 0;
+  int          narrow_percent = 0;
+  int          odd_burst_percent = 0;
+  int          early_w_percent = 0;
+  int          id_range = 8;
+  int          max_len = 15;
+  int          rotate_ids = 32;
+  int          rotate_next [PORTS];
+
+  // RUN CONTROL
+  string  test_name = "workload";
+  longint watchdog_limit = 60000;
+  longint reset_fall_cycle = 0;
+  bit     link_wait = 1;
+  bit     fatal_stop = 0;
+  bit     tx_init_only = 0;
+  bit     tx_silent = 0;
+
+  // MONITOR STATE
+  bit         measuring = 0;
+  longint     measure_cycles = 0;
+  longint     tx_payload = 0;
+  longint     rx_payload = 0;
+  longint     rx_by_channel [CHANNELS];
+  logic [5:0] tx_last_seq [CHANNELS];
+  bit         tx_seq_seen [CHANNELS];
+  logic [5:0] tx_newest [CHANNELS];
+  bit         tx_replaying [CHANNELS];
+  int         tx_jumps [CHANNELS];
+  int         tx_nak_flits [CHANNELS];
+  bit         replay_watch [CHANNELS];
+  logic [5:0] replay_first [CHANNELS];
+  longint     replay_nak_cycle [CHANNELS];
+  int         replay_samples [CHANNELS];
+  int         replay_latency_max = -1;
+  bit         probing = 0;
+
+  typedef struct {
+    logic [2:0]  kind;
+    logic [47:0] addr;
+    longint      taken;
+  } probe_t;
+
+  probe_t     probes [CHANNELS][$];
+  int         request_latency_min = 1 << 30;
+  int         request_latency_max = -1;
+  int         request_latency_samples = 0;
+
+  // DATA OF WRITES
+  function automatic logic [255:0] write_data(input int serial, input int beat);
+    return mix256((longint'(serial) << 12) ^ longint'(beat) ^ 64'hA5A5_0000_0000_0000);
+  endfunction
+
+  function automatic logic [31:0] write_strobe(input transaction_t t, input int beat);
+    logic [31:0]     lanes;
+    longint unsigned pattern;
+    lanes = lane_mask(beat_address(t.addr, t.size, t.len, t.burst, beat), t.size);
+    if (t.partial) begin
+      pattern = mix64(longint'(t.serial) * 977 + longint'(beat));
+      lanes &= pattern[31:0];
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [42:0] remote_word(input transaction_t t, input int beat);
+    logic [47:0] addr;
+    addr = beat_address(t.translation.remote_addr, t.size, t.len, t.burst, beat);
+    return addr[47:5];
+  endfunction
+
+  // BUSY WORDS
+  // Reads and writes in flight never share a remote word, so the expected data is known.
+  function automatic bit words_free(input transaction_t t);
+    for (int beat = 0; beat <= int'(t.len); beat++) begin
+      logic [42:0] word;
+      word = remote_word(t, beat);
+      if (write_busy.exists(word) || t.write && read_busy.exists(word)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void mark_words(input transaction_t t, input int delta);
+    for (int beat = 0; beat <= int'(t.len); beat++) begin
+      logic [42:0] word;
+      word = remote_word(t, beat);
+      if (t.write) begin
+        write_busy[word] = (write_busy.exists(word) ? write_busy[word] : 0) + delta;
+        if (write_busy[word] <= 0) begin
+          write_busy.delete(word);
+        end
+      end else begin
+        read_busy[word] = (read_busy.exists(word) ? read_busy[word] : 0) + delta;
+        if (read_busy[word] <= 0) begin
+          read_busy.delete(word);
+        end
+      end
+    end
+  endfunction
+
+  // TRANSACTION SET-UP
+  function automatic transaction_t blank_transaction(input int port, input bit write, input logic [7:0] id,
+                                                     input logic [47:0] addr, input int len, input int size,
+                                                     input logic [1:0] burst);
+    transaction_t t;
+    t.serial = 0;
+    t.port = port;
+    t.write = write;
+    t.id = id;
+    t.addr = addr;
+    t.len = 8'(len);
+    t.size = 3'(size);
+    t.burst = burst;
+    t.lock = 0;
+    t.cache = 4'b0011;
+    t.prot = 3'(random_below(8));
+    t.qos = 4'(random_below(16));
+    t.partial = 0;
+    t.w_after_aw = 0;
+    t.not_before = cycle;
+    t.translated = 0;
+    t.translation = '0;
+    t.expected_resp = RESP_OKAY;
+    t.resp_given = 0;
+    t.marked = 0;
+    t.beats_sent = 0;
+    t.beats_received = 0;
+    t.address_taken = 0;
+    t.taken_cycle = -1;
+    t.done_cycle = -1;
+    t.done = 0;
+    return t;
+  endfunction
+
+  function automatic int submit(input transaction_t t_in);
+    transaction_t t;
+    t = t_in;
+    t.serial = next_serial++;
+    if (t.write) begin
+      if (t.w_after_aw == 0) begin
+        t.w_after_aw = write_addresses_made[t.port] + 1;
+      end
+      write_addresses_made[t.port]++;
+      write_address_queue[t.port].push_back(t.serial);
+      write_data_queue[t.port].push_back(t.serial);
+    end else begin
+      read_queue[t.port].push_back(t.serial);
+    end
+    transactions[t.serial] = t;
+    open_count[t.port]++;
+    return t.serial;
+  endfunction
+
+  // Mark the remote words now, with the mapping that the request will see.
+  function automatic bit submit_checked(input transaction_t t_in, output int serial);
+    transaction_t t;
+    translation_t translation;
+    t = t_in;
+    translation = translate(t.port, t.addr);
+    serial = 0;
+    if (!translation.decerr) begin
+      t.translation = translation;
+      if (!words_free(t)) begin
+        return 0;
+      end
+      mark_words(t, 1);
+      t.marked = 1;
+    end
+    serial = submit(t);
+    return 1;
+  endfunction
+
+  function automatic int issue(input int port, input bit write, input int id, input logic [47:0] addr,
+                               input int len, input int size = 5, input logic [1:0] burst = BURST_INCR);
+    int serial;
+    if (!submit_checked(blank_transaction(port, write, 8'(id), addr, len, size, burst), serial)) begin
+      fail($sformatf("port %0d: directed request at %h overlaps a request in flight", port, addr));
+    end
+    return serial;
+  endfunction
+
+  function automatic logic [47:0] window0_address(input int segment, input logic [24:0] offset);
+    return LOCAL_BASE + (48'(segment) << 25) + 48'(offset);
+  endfunction
+
+  function automatic logic [24:0] fast_offset(input int page, input int start);
+    return 25'(page * 4096 + start);
+  endfunction
+
+  function automatic logic [24:0] slow_offset(input int page, input int start);
+    return 25'h100_0000 + 25'(page * 4096 + start);
+  endfunction
+
+  // Remote checks follow the translation that the request meets at the window compare.
+  function automatic void prepare(input int serial);
+    transaction_t t;
+    t = transactions[serial];
+    if (t.translated) begin
+      return;
+    end
+    t.translation = translate(t.port, t.addr);
+    t.translated = 1;
+    if (!t.resp_given) begin
+      if (t.translation.decerr) begin
+        t.expected_resp = RESP_DECERR;
+      end else if (error_address(t.translation.remote_addr)) begin
+        t.expected_resp = RESP_SLVERR;
+      end else if (t.lock) begin
+        t.expected_resp = RESP_EXOKAY;
+      end else begin
+        t.expected_resp = RESP_OKAY;
+      end
+    end
+    transactions[serial] = t;
+  endfunction
+
+  function automatic request_t expected_request(input transaction_t t);
+    request_t request;
+    request.tag = '0;
+    request.port = 2'(t.port);
+    request.id = t.id;
+    request.order_class = t.translation.order_class;
+    request.memory_type = t.translation.memory_type;
+    request.qos = t.qos;
+    request.prot = t.prot;
+    request.cache = t.cache;
+    request.lock = t.lock;
+    request.burst = t.burst;
+    request.size = t.size;
+    request.len = t.len;
+    request.addr = t.translation.remote_addr;
+    return request;
+  endfunction
+
+  function automatic void finish_transaction(input int serial);
+    transaction_t t;
+    t = transactions[serial];
+    t.done = 1;
+    t.done_cycle = cycle;
+    if (t.marked) begin
+      mark_words(t, -1);
+      t.marked = 0;
+    end
+    if (t.expected_resp == RESP_DECERR) begin
+      decerrs_seen[t.port]++;
+    end
+    transactions[serial] = t;
+    completed[t.port].push_back(serial);
+    open_count[t.port]--;
+  endfunction
+
+  // HANDSHAKES
+  function automatic void take_read_address(input int p);
+    int           serial;
+    transaction_t t;
+    serial = read_queue[p].pop_front();
+    prepare(serial);
+    t = transactions[serial];
+    t.address_taken = 1;
+    t.taken_cycle = cycle;
+    transactions[serial] = t;
+    reads_open[p][t.id].push_back(serial);
+    reads_taken[p]++;
+    open_reads[p]++;
+    if (open_reads[p] > max_open_reads[p]) begin
+      max_open_reads[p] = open_reads[p];
+    end
+    if (!t.translation.decerr) begin
+      expected_ar[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
+      if (probing) begin
+        probes[t.translation.channel].push_back('{KIND_AR, t.translation.remote_addr, cycle});
+      end
+    end
+  endfunction
+
+  function automatic void take_write_address(input int p);
+    int           serial;
+    transaction_t t;
+    serial = write_address_queue[p].pop_front();
+    prepare(serial);
+    t = transactions[serial];
+    t.address_taken = 1;
+    t.taken_cycle = cycle;
+    transactions[serial] = t;
+    writes_open[p][t.id].push_back(serial);
+    writes_taken[p]++;
+    if (!t.translation.decerr) begin
+      expected_aw[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
+      if (probing) begin
+        probes[t.translation.channel].push_back('{KIND_AW, t.translation.remote_addr, cycle});
+      end
+    end
+  endfunction
+
+  function automatic void take_write_data(input int p);
+    int           serial;
+    transaction_t t;
+    beat_t        beat;
+    serial = write_data_queue[p][0];
+    prepare(serial);
+    t = transactions[serial];
+    if (!t.translation.decerr) begin
+      beat.data = wdata[p];
+      beat.strobe = wstrb[p];
+      beat.last = wlast[p];
+      expected_w[int'(t.translation.channel) * PORTS + p].push_back(beat);
+    end
+    t.beats_sent++;
+    transactions[serial] = t;
+    if (t.beats_sent > int'(t.len)) begin
+      void'(write_data_queue[p].pop_front());
+    end
+  endfunction
+
+  function automatic void take_read_data(input int p);
+    int           serial;
+    transaction_t t;
+    logic [255:0] expected;
+    logic [7:0]   id;
+    bit           last_beat;
+    id = rid[p];
+    if (r_burst_open[p] && id != r_burst_id[p]) begin
+      fail($sformatf("port %0d: R beat of id %0d inside the burst of id %0d", p, id, r_burst_id[p]));
+    end
+    if (reads_open[p][id].size() == 0) begin
+      fail($sformatf("port %0d: R beat with id %0d and no read open", p, id));
+      return;
+    end
+    serial = reads_open[p][id][0];
+    t = transactions[serial];
+    if (t.expected_resp == RESP_DECERR) begin
+      expected = '0;
+    end else begin
+      expected = shadow_word(remote_word(t, t.beats_received));
+    end
+    if (rresp[p] != t.expected_resp) begin
+      fail($sformatf("port %0d: read %0d id %0d beat %0d: RRESP %0d, expected %0d", p, serial, id, t.beats_received,
+                     rresp[p], t.expected_resp));
+    end
+    if (rdata[p] != expected) begin
+      fail($sformatf("port %0d: read %0d id %0d beat %0d at %h: RDATA differs", p, serial, id, t.beats_received,
+                     t.addr));
+    end
+    last_beat = t.beats_received == int'(t.len);
+    if (rlast[p] != last_beat) begin
+      fail($sformatf("port %0d: read %0d id %0d: RLAST %0d on beat %0d of %0d", p, serial, id, rlast[p],
+                     t.beats_received, t.len + 1));
+    end
+    t.beats_received++;
+    transactions[serial] = t;
+    r_burst_open[p] = !rlast[p];
+    r_burst_id[p] = id;
+    if (rlast[p] || last_beat) begin
+      void'(reads_open[p][id].pop_front());
+      open_reads[p]--;
+      finish_transaction(serial);
+    end
+  endfunction
+
+  function automatic void take_write_response(input int p);
+    int           serial;
+    transaction_t t;
+    logic [7:0]   id;
+    bit           performed;
+    id = bid[p];
+    if (writes_open[p][id].size() == 0) begin
+      fail($sformatf("port %0d: B with id %0d and no write open", p, id));
+      return;
+    end
+    serial = writes_open[p][id].pop_front();
+    t = transactions[serial];
+    if (t.beats_sent <= int'(t.len)) begin
+      fail($sformatf("port %0d: write %0d id %0d answered after %0d of %0d W beats", p, serial, id, t.beats_sent,
+                     t.len + 1));
+    end
+    if (bresp[p] != t.expected_resp) begin
+      fail($sformatf("port %0d: write %0d id %0d: BRESP %0d, expected %0d", p, serial, id, bresp[p],
+                     t.expected_resp));
+    end
+    performed = !t.translation.decerr && (bresp[p] == RESP_EXOKAY || bresp[p] == RESP_OKAY && !t.lock);
+    if (performed) begin
+      for (int beat = 0; beat <= int'(t.len); beat++) begin
+        logic [42:0] word;
+        word = remote_word(t, beat);
+        shadow[word] = merge_strobes(shadow_word(word), write_data(serial, beat), write_strobe(t, beat));
+      end
+    end
+    finish_transaction(serial);
+  endfunction
+
+  // TRAFFIC GENERATORS
+  function automatic int pick_segment(input int p);
+    int segment;
+    if (segment_mask[p] == 0) begin
+      return 0;
+    end
+    do begin
+      segment = random_below(8);
+    end while (!segment_mask[p][segment]);
+    return segment;
+  endfunction
+
+  function automatic void make_workload(input int p, input bit write);
+    transaction_t t;
+    int           serial;
+    logic [47:0]  addr;
+    addr = window0_address(random_below(8), fast_offset(random_below(3840), random_below(64) * 64));
+    t = blank_transaction(p, write, 8'(random_below(16)), addr, 1, 5, BURST_INCR);
+    void'(submit_checked(t, serial));
+  endfunction
+
+  function automatic void make_rotating(input int p);
+    transaction_t t;
+    int           serial;
+    logic [47:0]  addr;
+    addr = window0_address(pick_segment(p), slow_offset(random_below(256), random_below(32) * 128));
+    t = blank_transaction(p, 0, 8'(rotate_next[p] % rotate_ids), addr, 3, 5, BURST_INCR);
+    if (submit_checked(t, serial)) begin
+      rotate_next[p]++;
+    end
+  endfunction
+
+  function automatic void make_random(input int p);
+    transaction_t t;
+    int           serial;
+    bit           write;
+    int           size;
+    int           len;
+    logic [1:0]   burst;
+    int           start;
+    int           total;
+    logic [47:0]  addr;
+    logic [47:0]  offset;
+    write = chance(write_percent);
+    size = chance(narrow_percent) ? random_below(5) : 5;
+    burst = BURST_INCR;
+    len = random_below(max_len + 1);
+    if (chance(odd_burst_percent)) begin
+      if (chance(50)) begin
+        burst = BURST_WRAP;
+        len = (2 << random_below(4)) - 1;
+      end else begin
+        burst = BURST_FIXED;
+        len = random_below(8);
+      end
+    end
+    total = (len + 1) << size;
+    if (burst == BURST_INCR) begin
+      start = random_below(((4096 - total) >> size) + 1) << size;
+    end else begin
+      start = random_below(4096 >> size) << size;
+    end
+
+    if (chance(decerr_percent)) begin
+      if (chance(50)) begin
+        addr = MISS_BASE + 48'(random_below(1 << 20) * 4096 + start);
+      end else begin
+        addr = SMALL_BASE + 48'((4 + random_below(4)) * 4096 + start);
+      end
+    end else if (generator_segment_bits[p] >= 25) begin
+      if (chance(slverr_percent)) begin
+        offset = 48'h0F0_0000 + 48'(random_below(16) * 4096);
+      end else if (chance(slow_percent)) begin
+        offset = 48'h100_0000 + 48'(random_below(16) * 4096);
+      end else begin
+        offset = 48'(random_below(16) * 4096);
+      end
+      addr = generator_base[p] + (48'(pick_segment(p)) << generator_segment_bits[p]) + offset + 48'(start);
+    end else begin
+      offset = 48'(random_below(1 << (generator_segment_bits[p] - 12)) * 4096);
+      addr = generator_base[p] + (48'(pick_segment(p)) << generator_segment_bits[p]) + offset + 48'(start);
+    end
+
+    t = blank_transaction(p, write, 8'(random_below(id_range)), addr, len, size, burst);
+    if (write && chance(partial_percent)) begin
+      t.partial = 1;
+    end
+    if (write && chance(early_w_percent)) begin
+      t.w_after_aw = write_addresses_made[p];
+    end
+    void'(submit_checked(t, serial));
+  endfunction
+
+  function automatic void generate_traffic(input int p);
+    case (generator[p])
+      GEN_WORKLOAD: begin
+        if (read_queue[p].size() < 4) begin
+          make_workload(p, 0);
+        end
+        if (write_address_queue[p].size() < 2) begin
+          make_workload(p, 1);
+        end
+      end
+      GEN_RANDOM: begin
+        if (read_queue[p].size() + write_address_queue[p].size() < generator_depth) begin
+          make_random(p);
+        end
+      end
+      GEN_ROTATE: begin
+        if (read_queue[p].size() < 4) begin
+          make_rotating(p);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // OFFERS
+  // A valid once raised holds with its payload until the handshake.
+  function automatic bit hold_back(input transaction_t t);
+    return t.not_before > cycle || offer_gap_percent > 0 && chance(offer_gap_percent);
+  endfunction
+
+  task automatic offer_read_address(input int p, input bit taken);
+    transaction_t t;
+    if (arvalid[p] && !taken) begin
+      return;
+    end
+    if (read_queue[p].size() == 0) begin
+      arvalid[p] <= 1'b0;
+      return;
+    end
+    t = transactions[read_queue[p][0]];
+    if (hold_back(t) || generator[p] == GEN_WORKLOAD && reads_taken[p] >= 2 * writes_taken[p] + 4) begin
+      arvalid[p] <= 1'b0;
+      return;
+    end
+    arvalid[p] <= 1'b1;
+    arid[p] <= t.id;
+    araddr[p] <= t.addr;
+    arlen[p] <= t.len;
+    arsize[p] <= t.size;
+    arburst[p] <= t.burst;
+    arlock[p] <= t.lock;
+    arcache[p] <= t.cache;
+    arprot[p] <= t.prot;
+    arqos[p] <= t.qos;
+  endtask
+
+  task automatic offer_write_address(input int p, input bit taken);
+    transaction_t t;
+    if (awvalid[p] && !taken) begin
+      return;
+    end
+    if (write_address_queue[p].size() == 0) begin
+      awvalid[p] <= 1'b0;
+      return;
+    end
+    t = transactions[write_address_queue[p][0]];
+    if (hold_back(t) || generator[p] == GEN_WORKLOAD && 2 * writes_taken[p] >= reads_taken[p] + 4) begin
+      awvalid[p] <= 1'b0;
+      return;
+    end
+    write_addresses_offered[p]++;
+    awvalid[p] <= 1'b1;
+    awid[p] <= t.id;
+    awaddr[p] <= t.addr;
+    awlen[p] <= t.len;
+    awsize[p] <= t.size;
+    awburst[p] <= t.burst;
+    awlock[p] <= t.lock;
+    awcache[p] <= t.cache;
+    awprot[p] <= t.prot;
+    awqos[p] <= t.qos;
+  endtask
+
+  task automatic offer_write_data(input int p, input bit taken);
+    transaction_t t;
+    if (wvalid[p] && !taken) begin
+      return;
+    end
+    if (write_data_queue[p].size() == 0) begin
+      wvalid[p] <= 1'b0;
+      return;
+    end
+    t = transactions[write_data_queue[p][0]];
+    if (hold_back(t) || write_addresses_offered[p] < t.w_after_aw) begin
+      wvalid[p] <= 1'b0;
+      return;
+    end
+    wvalid[p] <= 1'b1;
+    wdata[p] <= write_data(t.serial, t.beats_sent);
+    wstrb[p] <= write_strobe(t, t.beats_sent);
+    wlast[p] <= t.beats_sent == int'(t.len);
+  endtask
+
+  // PORT RULES
+  function automatic bit accept_forbidden();
+    if (!rst_n) begin
+      return cycle >= reset_fall_cycle + 6;
+    end
+    return link_wait || fatal_stop;
+  endfunction
+
+  function automatic void update_link_wait();
+    longint latest;
+    if (!link_wait || !rst_n) begin
+      return;
+    end
+    latest = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_remote.up_flit_cycle[c] < 0) begin
+        return;
+      end
+      if (u_remote.up_flit_cycle[c] > latest) begin
+        latest = u_remote.up_flit_cycle[c];
+      end
+    end
+
+    // The earliest edge at which a ready could follow from the flit that brings a link up.
+    if (cycle >= latest + 2) begin
+      link_wait = 0;
+    end
+  endfunction
+
+  task automatic master_cycle(input int p);
+    bit took_ar;
+    bit took_aw;
+    bit took_w;
+    took_ar = arvalid[p] && arready[p];
+    took_aw = awvalid[p] && awready[p];
+    took_w = wvalid[p] && wready[p];
+    if (accept_forbidden() && (arready[p] || awready[p] || wready[p])) begin
+      fail($sformatf("port %0d: ready high while the port must not accept (ar %0d aw %0d w %0d)", p, arready[p],
+                     awready[p], wready[p]));
+    end
+    if (!master_enable[p]) begin
+      arvalid[p] <= 1'b0;
+      awvalid[p] <= 1'b0;
+      wvalid[p] <= 1'b0;
+      rready[p] <= 1'b0;
+      bready[p] <= 1'b0;
+      return;
+    end
+
+    if (took_ar) begin
+      take_read_address(p);
+    end
+    if (took_w) begin
+      take_write_data(p);
+    end
+    if (took_aw) begin
+      take_write_address(p);
+    end
+    if (rvalid[p] && rready[p]) begin
+      take_read_data(p);
+    end
+    if (bvalid[p] && bready[p]) begin
+      take_write_response(p);
+    end
+
+    generate_traffic(p);
+    offer_read_address(p, took_ar);
+    offer_write_address(p, took_aw);
+    offer_write_data(p, took_w);
+    rready[p] <= chance(ready_percent[p]);
+    bready[p] <= chance(ready_percent[p]);
+  endtask
+
+  // PHY MONITORS
+  // Latencies count clock edges from the edge that samples the cause at the pins to the edge that
+  // samples the resulting flit, as the interface specification counts them.
+  function automatic void clear_monitors();
+    for (int c = 0; c < CHANNELS; c++) begin
+      tx_jumps[c] = 0;
+      tx_nak_flits[c] = 0;
+      replay_samples[c] = 0;
+      tx_seq_seen[c] = 0;
+      tx_newest[c] = 6'd63;
+      tx_replaying[c] = 0;
+      replay_watch[c] = 0;
+      probes[c].delete();
+    end
+  endfunction
+
+  function automatic void watch_tx(input int c);
+    header_t header;
+    header = header_of(phy_tx_data[c]);
+    if (!rst_n && cycle >= reset_fall_cycle + 6 && phy_tx_valid[c]) begin
+      fail($sformatf("channel %0d: phy_tx valid during reset", c));
+    end
+    if (tx_silent && phy_tx_valid[c]) begin
+      fail($sformatf("channel %0d: phy_tx valid after a fatal link error", c));
+    end
+    if (!rst_n || !phy_tx_valid[c]) begin
+      return;
+    end
+    if (tx_init_only && (header.kind != KIND_INIT || header.info[0] || !crc_good(phy_tx_data[c]))) begin
+      fail($sformatf("channel %0d: flit of kind %0d before the remote left reset", c, header.kind));
+    end
+    if (measuring && is_stored_request(header.kind)) begin
+      tx_payload++;
+    end
+    if (header.kind == KIND_INIT || header.kind == KIND_IDLE || header.kind == 3'd7) begin
+      if (header.kind != KIND_INIT && header.nak) begin
+        tx_nak_flits[c]++;
+      end
+      return;
+    end
+    if (header.nak) begin
+      tx_nak_flits[c]++;
+    end
+
+    // sequence stream: a step back starts a replay
+    if (tx_seq_seen[c] && header.seq != tx_last_seq[c] + 6'd1) begin
+      tx_jumps[c]++;
+      tx_replaying[c] = 1;
+    end
+    tx_seq_seen[c] = 1;
+    tx_last_seq[c] = header.seq;
+    if (header.seq == tx_newest[c] + 6'd1) begin
+      tx_newest[c] = header.seq;
+      tx_replaying[c] = 0;
+    end else if (header.seq == tx_newest[c]) begin
+      tx_replaying[c] = 0;
+    end
+    if (replay_watch[c] && header.seq == replay_first[c]) begin
+      int latency;
+      latency = int'(cycle - replay_nak_cycle[c]);
+      replay_watch[c] = 0;
+      replay_samples[c]++;
+      if (latency > replay_latency_max) begin
+        replay_latency_max = latency;
+      end
+      if (latency > 10) begin
+        fail($sformatf("channel %0d: replay latency %0d cycles", c, latency));
+      end
+    end
+
+    // request latency
+    if (probing && (header.kind == KIND_AR || header.kind == KIND_AW) && probes[c].size() > 0) begin
+      request_t request;
+      probe_t   probe;
+      request = unpack_request(phy_tx_data[c][255:0]);
+      probe = probes[c][0];
+      if (probe.kind == header.kind && probe.addr == request.addr) begin
+        int latency;
+        void'(probes[c].pop_front());
+        latency = int'(cycle - probe.taken);
+        request_latency_samples++;
+        if (latency < request_latency_min) begin
+          request_latency_min = latency;
+        end
+        if (latency > request_latency_max) begin
+          request_latency_max = latency;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void watch_rx(input int c);
+    header_t header;
+    if (!rst_n || !phy_rx_valid[c]) begin
+      return;
+    end
+    header = header_of(phy_rx_data[c]);
+    if (measuring && is_stored_response(header.kind)) begin
+      rx_payload++;
+      rx_by_channel[c]++;
+    end
+
+    // A NAK starts a watch only when the flit after its ack has already left and no replay is running.
+  // A NAK that meets a running replay or watch is not timed, because its first flit may be ambiguous.
+    if (header.kind != KIND_INIT && header.kind != 3'd7 && header.nak && crc_good(phy_rx_data[c])) begin
+      int unacked;
+      unacked = seq_distance(header.ack, tx_newest[c]);
+      if (replay_watch[c] || tx_replaying[c]) begin
+        replay_watch[c] = 0;
+      end else if (unacked >= 1 && unacked <= MAX_UNACKED) begin
+        replay_watch[c] = 1;
+        replay_first[c] = header.ack + 6'd1;
+        replay_nak_cycle[c] = cycle;
+      end
+    end
+    if (replay_watch[c] && cycle - replay_nak_cycle[c] > 32) begin
+      fail($sformatf("channel %0d: no replay from seq %0d within 32 cycles of a NAK", c, replay_first[c]));
+      replay_watch[c] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    update_link_wait();
+    for (int c = 0; c < CHANNELS; c++) begin
+      watch_tx(c);
+      watch_rx(c);
+    end
+    if (measuring) begin
+      measure_cycles++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      master_cycle(p);
+    end
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // AHB-LITE MASTER
+  task automatic ahb_transfer(input logic [31:0] addr, input bit write, input logic [31:0] data_in,
+                              input logic [2:0] size, output logic [31:0] data_out, output bit error);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= addr;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    do begin
+      @(posedge clk);
+    end while (!ahb_hreadyout);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data_in;
+    do begin
+      @(posedge clk);
+    end while (!ahb_hreadyout);
+    data_out = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic reg_write(input logic [31:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] unused;
+    bit          error;
+    ahb_transfer(addr, 1, data, 3'b010, unused, error);
+    if (error != expect_error) begin
+      fail($sformatf("AHB write of %h to %h: response %s, expected %s", data, addr, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_read(input logic [31:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_transfer(addr, 0, '0, 3'b010, data, error);
+    if (error) begin
+      fail($sformatf("AHB read of %h: ERROR response", addr));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [31:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] window_register(input int port, input int window, input int offset);
+    return REG_WINDOWS + 32'(port * PORT_STRIDE + window * 'h10 + offset);
+  endfunction
+
+  task automatic set_window(input int port, input int window, input logic [47:0] base, input int size_code,
+                            input bit enable);
+    logic [31:0] control;
+    reg_write(window_register(port, window, 0), {base[31:12], 12'b0});
+    reg_write(window_register(port, window, 4), {16'b0, base[47:32]});
+    windows[port][window].base = base[47:12];
+    control = {enable, 25'b0, 6'(size_code)};
+    if (size_code < min_size_code() || size_code > 47) begin
+      reg_write(window_register(port, window, 8), control, 1);
+    end else begin
+      reg_write(window_register(port, window, 8), control);
+      windows[port][window].size_code = 6'(size_code);
+      windows[port][window].enable = enable;
+    end
+  endtask
+
+  task automatic table_command(input int port, input int index, input logic [1:0] command);
+    reg_write(REG_TBL_CMD + 32'(port * PORT_STRIDE), {22'b0, command, 1'b0, 7'(index)});
+  endtask
+
+  task automatic set_entry(input int port, input int index, input logic [63:0] entry);
+    reg_write(REG_TBL_DATA_LO + 32'(port * PORT_STRIDE), entry[31:0]);
+    reg_write(REG_TBL_DATA_HI + 32'(port * PORT_STRIDE), entry[63:32]);
+    table_command(port, index, TBL_WRITE);
+    entries[port][index] = entry;
+    entry_valid[port][index] = 1;
+  endtask
+
+  task automatic clear_entry(input int port, input int index);
+    table_command(port, index, TBL_CLEAR);
+    entry_valid[port][index] = 0;
+  endtask
+
+  task automatic check_entry(input int port, input int index);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] command;
+    table_command(port, index, TBL_READ);
+    reg_read(REG_TBL_DATA_LO + 32'(port * PORT_STRIDE), low);
+    reg_read(REG_TBL_DATA_HI + 32'(port * PORT_STRIDE), high);
+    reg_read(REG_TBL_CMD + 32'(port * PORT_STRIDE), command);
+    if (command[31] != entry_valid[port][index] || command[6:0] != 7'(index) || command[9:8] != TBL_READ) begin
+      fail($sformatf("port %0d entry %0d: TBL_CMD reads %h, valid expected %0d", port, index, command,
+                     entry_valid[port][index]));
+    end
+    if (entry_valid[port][index] && {high, low} != entries[port][index]) begin
+      fail($sformatf("port %0d entry %0d: reads %h, written %h", port, index, {high, low}, entries[port][index]));
+    end
+  endtask
+
+  task automatic read_counter(input logic [31:0] base, input int index, output int value);
+    logic [31:0] data;
+    reg_read(base + 32'(4 * index), data);
+    value = int'(data[15:0]);
+  endtask
+
+  // ADDRESS MAPS
+  task automatic program_window0(input int port, input int style);
+    set_window(port, 0, LOCAL_BASE, window0_size_code(), 1);
+    for (int k = 0; k < 8; k++) begin
+      int channel;
+      channel = style == MAP_OWN ? port : k % 4;
+      set_entry(port, k, make_entry(remote_base(port, k), channel, (port + k) % 16, k % 4));
+    end
+    generator_base[port] = LOCAL_BASE;
+    generator_segment_bits[port] = 25;
+  endtask
+
+  // Window 1 has the smallest size. Segments 0 to 3 are written and 4 to 7 stay invalid.
+  task automatic program_window1(input int port);
+    set_window(port, 1, SMALL_BASE, min_size_code(), 1);
+    for (int k = 0; k < 4; k++) begin
+      set_entry(port, 128 / num_windows + k, make_entry(small_remote_base(port, k), (port + k + 1) % 4, 7, 1));
+    end
+  endtask
+
+  task automatic program_all(input int style);
+    for (int p = 0; p < PORTS; p++) begin
+      program_window0(p, style);
+      program_window1(p);
+      segment_mask[p] = 8'hFF;
+    end
+  endtask
+
+  // BENCH STATE
+  function automatic void clear_bench();
+    transactions.delete();
+    read_busy.delete();
+    write_busy.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      read_queue[p].delete();
+      write_address_queue[p].delete();
+      write_data_queue[p].delete();
+      completed[p].delete();
+      for (int id = 0; id < 256; id++) begin
+        reads_open[p][id].delete();
+        writes_open[p][id].delete();
+      end
+      open_count[p] = 0;
+      open_reads[p] = 0;
+      reads_taken[p] = 0;
+      writes_taken[p] = 0;
+      write_addresses_made[p] = 0;
+      write_addresses_offered[p] = 0;
+      decerrs_seen[p] = 0;
+      r_burst_open[p] = 0;
+      generator[p] = GEN_OFF;
+    end
+    clear_scoreboard();
+    clear_address_map();
+    clear_monitors();
+
+    // Writes cut off by a reset may or may not have reached the remote memory.
+    shadow = u_remote.memory;
+  endfunction
+
+  task automatic assert_reset(input int length);
+    for (int p = 0; p < PORTS; p++) begin
+      master_enable[p] = 0;
+      generator[p] = GEN_OFF;
+    end
+    @(posedge clk);
+    rst_n <= 1'b0;
+    remote_reset <= 1'b1;
+    reset_fall_cycle = cycle;
+    link_wait = 1;
+    fatal_stop = 0;
+    tx_silent = 0;
+    repeat (length) @(posedge clk);
+    clear_bench();
+  endtask
+
+  task automatic release_reset(input int delay, input int remote_lag);
+    u_remote.link_delay = delay;
+    u_remote.fatal_expected = 0;
+    u_remote.clear_statistics();
+    for (int p = 0; p < PORTS; p++) begin
+      master_enable[p] = 1;
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+    if (remote_lag == 0) begin
+      remote_reset <= 1'b0;
+    end else begin
+      fork
+        begin
+          repeat (remote_lag) @(posedge clk);
+          remote_reset <= 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic wait_link_up();
+    logic [31:0] status;
+    longint      limit;
+    limit = cycle + 3000;
+    do begin
+      repeat (4) @(posedge clk);
+      reg_read(REG_LINK_STATUS, status);
+    end while (status[11:0] != 12'h055 && cycle < limit);
+    if (status[11:0] != 12'h055) begin
+      fail($sformatf("links not up: LINK_STATUS %h", status));
+    end
+  endtask
+
+  // The window count is a parameter of the design, read from the ID register.
+  task automatic learn_windows();
+    logic [31:0] data;
+    repeat (6) @(posedge clk);
+    reg_read(REG_ID, data);
+    if (data[31:16] != 16'hD2DA || !(data[15:0] inside {16'd8, 16'd16})) begin
+      fail($sformatf("ID register reads %h; the bench covers 8 and 16 windows", data));
+    end else begin
+      num_windows = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic start_links(input int delay);
+    assert_reset(16);
+    release_reset(delay, 0);
+    learn_windows();
+    wait_link_up();
+  endtask
+
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += open_count[p];
+    end
+    return total;
+  endfunction
+
+  task automatic drain(input int limit, input string what);
+    longint stop;
+    for (int p = 0; p < PORTS; p++) begin
+      generator[p] = GEN_OFF;
+    end
+    stop = cycle + limit;
+    while (outstanding() > 0 && cycle < stop) begin
+      @(posedge clk);
+    end
+    if (outstanding() > 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("remote channel %0d: %0d entries, %0d reads and %0d B queued, credit %0d, owed %0d, %0d flits accepted",
+                 c, u_remote.entries[c].size(), u_remote.read_jobs[c].size(), u_remote.b_jobs[c].size(),
+                 u_remote.credit[c], u_remote.owed[c], u_remote.flits_accepted[c]);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (transactions[serial]) begin
+          if (transactions[serial].port == p && !transactions[serial].done) begin
+            fail($sformatf("%s: port %0d %s %0d id %0d at %h not complete (address %s, %0d W beats, %0d R beats)",
+                           what, p, transactions[serial].write ? "write" : "read", serial, transactions[serial].id,
+                           transactions[serial].addr, transactions[serial].address_taken ? "taken" : "waiting",
+                           transactions[serial].beats_sent, transactions[serial].beats_received));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Once traffic has stopped, every credit and every ack must come back on each link.
+  task automatic check_remote_drained(input string what);
+    repeat (64) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_remote.state[c] == u_remote.STATE_UP &&
+          (u_remote.credit[c] != CREDITS || u_remote.acked[c] != u_remote.next_seq[c] - 6'd1 ||
+           u_remote.entries[c].size() != 0 || u_remote.owed[c] != 0)) begin
+        fail($sformatf("%s: channel %0d idle with remote credit %0d, %0d flits unacknowledged, %0d entries, %0d owed",
+                       what, c, u_remote.credit[c], seq_distance(u_remote.acked[c], u_remote.next_seq[c] - 6'd1),
+                       u_remote.entries[c].size(), u_remote.owed[c]));
+      end
+    end
+    for (int key = 0; key < CHANNELS * PORTS; key++) begin
+      if (expected_ar[key].size() != 0 || expected_aw[key].size() != 0 || expected_w[key].size() != 0) begin
+        fail($sformatf("%s: channel %0d port %0d: %0d AR, %0d AW and %0d W beats never reached the remote", what,
+                       key / PORTS, key % PORTS, expected_ar[key].size(), expected_aw[key].size(),
+                       expected_w[key].size()));
+      end
+    end
+  endtask
+
+  task automatic check_clean_link(input string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_remote.naks_received[c] != 0 || u_remote.timeout_replays[c] != 0 || tx_jumps[c] != 0) begin
+        fail($sformatf("%s: channel %0d: %0d NAKs from the adapter, %0d remote timeouts, %0d adapter replays on an error-free link",
+                       what, c, u_remote.naks_received[c], u_remote.timeout_replays[c], tx_jumps[c]));
+      end
+    end
+  endtask
+
+  function automatic void start_measure();
+    measuring = 1;
+    measure_cycles = 0;
+    tx_payload = 0;
+    rx_payload = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rx_by_channel[c] = 0;
+    end
+  endfunction
+
+  function automatic bit done_before(input int first, input int second);
+    return transactions[first].done && transactions[second].done &&
+           transactions[first].done_cycle < transactions[second].done_cycle;
+  endfunction
+
+  task automatic wait_taken(input int serial);
+    while (!transactions[serial].address_taken) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic finish_run();
+    int reads;
+    int writes;
+    reads = 0;
+    writes = 0;
+    foreach (transactions[serial]) begin
+      if (transactions[serial].done) begin
+        if (transactions[serial].write) begin
+          writes++;
+        end else begin
+          reads++;
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d since the last reset: %0d flits taken, %0d corrupted each way (%0d, %0d), %0d NAKs sent, %0d received, %0d adapter replays seen",
+               c, u_remote.flits_accepted[c], u_remote.corrupted_rx[c], u_remote.corrupted_tx[c],
+               u_remote.naks_sent[c], u_remote.naks_received[c], tx_jumps[c]);
+    end
+    $display("run %s: %0d cycles, %0d reads and %0d writes completed since the last reset, %0d checks failed",
+             test_name, cycle, reads, writes, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // SELF-CHECK OF THE REFERENCE CRC
+  function automatic void check_reference_crc();
+    logic [283:0] text;
+    text = '0;
+    text[71:0] = "123456789";
+    if (crc16_bitwise(text, 72) != 16'h29B1) begin
+      fail("reference CRC-16 does not give 29B1 for the standard check string");
+    end
+    for (int i = 0; i < 64; i++) begin
+      logic [283:0] bits;
+      logic [255:0] upper;
+      upper = mix256(longint'(i) * 3 + 1);
+      bits = {upper[27:0], mix256(longint'(i) * 3 + 2)};
+      if (crc16(bits) != crc16_bitwise(bits, 284)) begin
+        fail("reference CRC-16 table and bitwise versions disagree");
+      end
+    end
+  endfunction
+
+  // TESTS
+  function automatic void settle_remote(input int policy);
+    u_remote.order_policy = policy;
+    u_remote.read_latency = 20;
+    u_remote.slow_latency = 90;
+    u_remote.write_latency = 12;
+    u_remote.b_between_beats = 0;
+    u_remote.response_limit = 96;
+    u_remote.rx_error_per_mille = 0;
+    u_remote.tx_error_per_mille = 0;
+  endfunction
+
+  function automatic void random_traffic_settings();
+    generator_depth = 6;
+    offer_gap_percent = 10;
+    write_percent = 35;
+    decerr_percent = 3;
+    slverr_percent = 3;
+    slow_percent = 20;
+    partial_percent = 15;
+    narrow_percent = 8;
+    odd_burst_percent = 10;
+    early_w_percent = 15;
+    id_range = 8;
+    max_len = 15;
+  endfunction
+
+  function automatic void all_ready(input int percent);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = percent;
+    end
+  endfunction
+
+  function automatic void all_generators(input int kind);
+    for (int p = 0; p < PORTS; p++) begin
+      generator[p] = kind;
+    end
+  endfunction
+
+  task automatic test_workload();
+    real tx;
+    real rx;
+    start_links(8);
+    program_all(MAP_OWN);
+    settle_remote(0);
+    u_remote.read_latency = 24;
+    u_remote.write_latency = 16;
+    all_ready(100);
+    all_generators(GEN_WORKLOAD);
+    repeat (1500) @(posedge clk);
+    start_measure();
+    repeat (4000) @(posedge clk);
+    measuring = 0;
+    tx = real'(tx_payload) / real'(measure_cycles);
+    rx = real'(rx_payload) / real'(measure_cycles);
+    $display("workload window: %0d cycles, %0d flits out, %0d flits in", measure_cycles, tx_payload, rx_payload);
+    $display("FIGURE tx_flits_per_cycle %.4f", tx);
+    $display("FIGURE rx_flits_per_cycle %.4f", rx);
+    if (tx_payload < 4 * measure_cycles) begin
+      fail($sformatf("workload: %.4f request flits a cycle, specified 4", tx));
+    end
+    if (rx_payload < 4 * measure_cycles) begin
+      fail($sformatf("workload: %.4f response flits a cycle, specified 4", rx));
+    end
+    drain(4000, "workload");
+    check_remote_drained("workload");
+    check_clean_link("workload");
+  endtask
+
+  task automatic test_latency();
+    int serial;
+    start_links(3);
+    program_all(MAP_SPREAD);
+    settle_remote(0);
+    all_ready(100);
+    probing = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        repeat (30) @(posedge clk);
+        serial = issue(p, 0, 16 * p + c, window0_address(c, fast_offset(4 * p + c, 0)), 0);
+        drain(600, "latency read");
+        repeat (30) @(posedge clk);
+        serial = issue(p, 1, 16 * p + c, window0_address(c, fast_offset(4 * p + c, 64)), 0);
+        drain(600, "latency write");
+      end
+    end
+    probing = 0;
+    $display("FIGURE request_latency_min_cycles %0d", request_latency_min);
+    $display("FIGURE request_latency_max_cycles %0d", request_latency_max);
+    if (request_latency_samples != 32) begin
+      fail($sformatf("latency: %0d of 32 requests seen on the PHY", request_latency_samples));
+    end
+    if (request_latency_min != request_latency_max) begin
+      fail($sformatf("latency: %0d to %0d cycles, must be the same for every pair", request_latency_min,
+                     request_latency_max));
+    end
+    if (request_latency_max != 8) begin
+      fail($sformatf("latency: %0d cycles, specified 8 (limit 10)", request_latency_max));
+    end
+    check_remote_drained("latency");
+    check_clean_link("latency");
+  endtask
+
+  task automatic test_replay();
+    int replays [CHANNELS];
+    int crc_count;
+    int before_replays;
+    int before_crc;
+    int before_jumps;
+    int before_naks;
+    int before_nak_flits;
+    int before_remote_naks;
+    int before_corrupted;
+    int serial;
+
+    // NAK at each offset from a grant, link delay 0
+    start_links(0);
+    program_all(MAP_OWN);
+    settle_remote(0);
+    all_ready(100);
+    for (int k = 0; k < 10; k++) begin
+      longint taken [PORTS];
+      stream_on_every_channel(k * 32, taken);
+      for (int p = 0; p < PORTS; p++) begin
+        u_remote.corrupt_rx_cycle[p] = taken[p] + 5 + k;
+      end
+      drain(2000, $sformatf("replay at offset %0d", k));
+      repeat (20) @(posedge clk);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_counter(REG_REPLAYS, c, replays[c]);
+      if (u_remote.naks_sent[c] != 10 || replays[c] != 10 || replay_samples[c] != 10) begin
+        fail($sformatf("replay phases: channel %0d: %0d NAKs sent, REPLAYS %0d, %0d replays seen, expected 10 each",
+                       c, u_remote.naks_sent[c], replays[c], replay_samples[c]));
+      end
+    end
+    check_remote_drained("replay phases");
+
+    // two NAKs in successive cycles
+    begin
+      longint taken [PORTS];
+      stream_on_every_channel(400, taken);
+      for (int p = 0; p < PORTS; p++) begin
+        u_remote.forced_nak[p].push_back(taken[p] + 12);
+        u_remote.forced_nak[p].push_back(taken[p] + 13);
+      end
+      drain(2000, "two NAKs in successive cycles");
+      repeat (20) @(posedge clk);
+    end
+
+    // a NAK whose ack is the newest flit ends a replay
+    begin
+      longint taken [PORTS];
+      stream_on_every_channel(500, taken);
+      for (int p = 0; p < PORTS; p++) begin
+        u_remote.ack_hold_until[p] = taken[p] + 24;
+        u_remote.forced_nak[p].push_back(taken[p] + 23);
+        u_remote.forced_nak[p].push_back(taken[p] + 34);
+      end
+      drain(2000, "a NAK that ends a replay");
+      repeat (20) @(posedge clk);
+    end
+    check_remote_drained("replays that meet");
+
+    // full traffic with errors both ways
+    start_links(10);
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    u_remote.b_between_beats = 20;
+    random_traffic_settings();
+    all_ready(100);
+    u_remote.rx_error_per_mille = 4;
+    u_remote.tx_error_per_mille = 4;
+    all_generators(GEN_RANDOM);
+    repeat (2500) @(posedge clk);
+    all_generators(GEN_OFF);
+    u_remote.rx_error_per_mille = 0;
+    u_remote.tx_error_per_mille = 0;
+    drain(6000, "replay under traffic");
+    check_remote_drained("replay under traffic");
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_counter(REG_CRC_ERRORS, c, crc_count);
+      if (crc_count != u_remote.corrupted_tx[c]) begin
+        fail($sformatf("replay under traffic: channel %0d: CRC_ERRORS %0d, %0d flits corrupted", c, crc_count,
+                       u_remote.corrupted_tx[c]));
+      end
+      if (u_remote.corrupted_rx[c] == 0 || u_remote.corrupted_tx[c] == 0) begin
+        fail($sformatf("replay under traffic: channel %0d saw no injected error", c));
+      end
+    end
+
+    // one corrupted idle flit from the adapter
+    repeat (300) @(posedge clk);
+    read_counter(REG_REPLAYS, 1, before_replays);
+    before_jumps = tx_jumps[1];
+    before_naks = u_remote.naks_sent[1];
+    before_corrupted = u_remote.corrupted_rx[1];
+    for (int i = 0; i < 16; i++) begin
+      serial = issue(1, 0, i, window0_address(1, fast_offset(200 + i, 0)), 0);
+      transactions[serial].not_before = cycle + 5 * i;
+    end
+    repeat (20) @(posedge clk);
+    u_remote.corrupt_rx_idle[1] = 1;
+    drain(1000, "corrupted idle flit from the adapter");
+    repeat (600) @(posedge clk);
+    read_counter(REG_REPLAYS, 1, replays[1]);
+    if (u_remote.corrupted_rx[1] - before_corrupted != 1 || u_remote.naks_sent[1] - before_naks != 1 ||
+        replays[1] - before_replays != 1 || tx_jumps[1] - before_jumps != 1) begin
+      fail($sformatf("corrupted idle flit from the adapter: %0d corrupted, %0d NAKs, REPLAYS +%0d, %0d replays seen",
+                     u_remote.corrupted_rx[1] - before_corrupted, u_remote.naks_sent[1] - before_naks,
+                     replays[1] - before_replays, tx_jumps[1] - before_jumps));
+    end
+
+    // one corrupted idle flit to the adapter
+    read_counter(REG_CRC_ERRORS, 2, before_crc);
+    before_nak_flits = tx_nak_flits[2];
+    before_remote_naks = u_remote.naks_received[2];
+    before_corrupted = u_remote.corrupted_tx[2];
+    before_replays = u_remote.replays_started[2];
+    for (int i = 0; i < 16; i++) begin
+      serial = issue(2, 0, i, window0_address(2, fast_offset(300 + i, 0)), 0);
+      transactions[serial].not_before = cycle + 5 * i;
+    end
+    repeat (20) @(posedge clk);
+    u_remote.corrupt_tx_idle[2] = 1;
+    drain(1000, "corrupted idle flit to the adapter");
+    repeat (600) @(posedge clk);
+    read_counter(REG_CRC_ERRORS, 2, crc_count);
+    if (u_remote.corrupted_tx[2] - before_corrupted != 1 || crc_count - before_crc != 1 ||
+        tx_nak_flits[2] - before_nak_flits != 1 || u_remote.naks_received[2] - before_remote_naks != 1 ||
+        u_remote.replays_started[2] - before_replays > 1) begin
+      fail($sformatf("corrupted idle flit to the adapter: %0d corrupted, CRC_ERRORS +%0d, %0d NAK flits, %0d replays",
+                     u_remote.corrupted_tx[2] - before_corrupted, crc_count - before_crc,
+                     tx_nak_flits[2] - before_nak_flits, u_remote.replays_started[2] - before_replays));
+    end
+    check_remote_drained("corrupted idle flits");
+
+    $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+    if (replay_latency_max < 0) begin
+      fail("no replay latency was measured");
+    end
+  endtask
+
+  // Each port sends a stream of reads and writes to its own channel. The handshake edge of the
+  // tenth request times the injected events.
+  task automatic stream_on_every_channel(input int page, output longint taken [PORTS]);
+    int reference [PORTS];
+    bit seen [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        int serial;
+        serial = issue(p, i % 3 == 2, i, window0_address(i % 8, fast_offset(page + i, 0)), i % 3 == 2 ? 1 : 0);
+        if (i == 10) begin
+          reference[p] = serial;
+        end
+      end
+      seen[p] = 0;
+    end
+    while (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!seen[p] && transactions[reference[p]].address_taken) begin
+          taken[p] = transactions[reference[p]].taken_cycle;
+          seen[p] = 1;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_random();
+    int delay;
+    int crc_count;
+    int decerr_count;
+    logic [31:0] status;
+    delay = random_below(13);
+    $display("random: link delay %0d", delay);
+    start_links(delay);
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    u_remote.b_between_beats = 25;
+    u_remote.read_latency = 8 + random_below(30);
+    random_traffic_settings();
+    all_ready(70);
+    u_remote.rx_error_per_mille = 3;
+    u_remote.tx_error_per_mille = 3;
+    all_generators(GEN_RANDOM);
+    for (int i = 0; i < 20; i++) begin
+      repeat (150) @(posedge clk);
+      reg_read(REG_LINK_STATUS, status);
+      if (status[11:0] != 12'h055) begin
+        fail($sformatf("random: LINK_STATUS %h during traffic", status));
+      end
+    end
+    all_generators(GEN_OFF);
+    u_remote.rx_error_per_mille = 0;
+    u_remote.tx_error_per_mille = 0;
+    drain(8000, "random");
+    check_remote_drained("random");
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_counter(REG_CRC_ERRORS, c, crc_count);
+      if (crc_count != u_remote.corrupted_tx[c]) begin
+        fail($sformatf("random: channel %0d: CRC_ERRORS %0d, %0d flits corrupted", c, crc_count,
+                       u_remote.corrupted_tx[c]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(REG_DECERRS, p, decerr_count);
+      if (decerr_count != decerrs_seen[p]) begin
+        fail($sformatf("random: port %0d: DECERRS %0d, %0d DECERR responses seen", p, decerr_count,
+                       decerrs_seen[p]));
+      end
+    end
+  endtask
+
+  task automatic test_order();
+    int first;
+    int second;
+    int third;
+    real rate;
+    start_links(6);
+    program_all(MAP_SPREAD);
+    for (int p = 0; p < PORTS; p++) begin
+      set_entry(p, 4, make_entry(remote_base(p, 4), 0, 2, 0));
+    end
+    settle_remote(0);
+    u_remote.slow_latency = 120;
+    all_ready(100);
+
+    // one ID, one channel: the remote must keep request order
+    first = issue(0, 0, 9, window0_address(0, slow_offset(1, 0)), 1);
+    second = issue(0, 0, 9, window0_address(0, fast_offset(1, 0)), 1);
+    drain(2000, "same ID on one channel");
+    if (!done_before(first, second)) begin
+      fail("same ID on one channel: the second read completed first");
+    end
+
+    // other IDs on one channel: the remote answers the fast one first
+    first = issue(0, 0, 10, window0_address(0, slow_offset(2, 0)), 1);
+    second = issue(0, 0, 11, window0_address(0, fast_offset(2, 0)), 1);
+    drain(2000, "two IDs on one channel");
+    if (!done_before(second, first)) begin
+      fail("two IDs on one channel: the remote model did not reorder them");
+    end
+
+    // one ID across channels, then a DECERR behind them
+    first = issue(1, 0, 4, window0_address(0, slow_offset(3, 0)), 1);
+    second = issue(1, 0, 4, window0_address(1, fast_offset(3, 0)), 1);
+    third = issue(1, 0, 4, MISS_BASE, 1);
+    drain(2000, "same ID across channels");
+    if (!done_before(first, second) || !done_before(second, third)) begin
+      fail("same-ID reads across channels completed out of order");
+    end
+    first = issue(1, 1, 6, window0_address(2, slow_offset(3, 0)), 1);
+    second = issue(1, 1, 6, window0_address(3, fast_offset(3, 0)), 1);
+    drain(2000, "same-ID writes across channels");
+    if (!done_before(first, second)) begin
+      fail("same-ID writes across channels completed out of order");
+    end
+
+    // two AWs with one ID to two channels before any W data
+    first = issue(2, 1, 3, window0_address(0, fast_offset(4, 0)), 1);
+    second = issue(2, 1, 3, window0_address(1, fast_offset(4, 0)), 1);
+    transactions[first].w_after_aw = transactions[second].w_after_aw;
+    drain(2000, "two AWs before W data");
+    if (!done_before(first, second)) begin
+      fail("two AWs before W data: the writes did not complete in order");
+    end
+
+    // rotating IDs from one port to one channel
+    segment_mask[3] = 8'h04;
+    u_remote.response_limit = 512;
+    generator[3] = GEN_ROTATE;
+    max_open_reads[3] = 0;
+    repeat (600) @(posedge clk);
+    start_measure();
+    repeat (2000) @(posedge clk);
+    measuring = 0;
+    rate = real'(rx_by_channel[2]) / real'(measure_cycles);
+    $display("rotating IDs: %0d reads open at most, %.4f R flits a cycle on channel 2", max_open_reads[3], rate);
+    drain(3000, "rotating IDs");
+    if (max_open_reads[3] < 24) begin
+      fail($sformatf("rotating IDs: only %0d reads open at once", max_open_reads[3]));
+    end
+    if (rate < 0.95) begin
+      fail($sformatf("rotating IDs: %.4f R flits a cycle", rate));
+    end
+    u_remote.response_limit = 96;
+    segment_mask[3] = 8'hFF;
+
+    // four ports writing to one channel at once
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        serial_of_write(p, i);
+      end
+    end
+    drain(4000, "four ports writing to one channel");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        first = issue(p, 0, 40 + i, window0_address(4, fast_offset(i, 0)), 15);
+      end
+    end
+    drain(4000, "read back after four ports wrote");
+    check_remote_drained("order");
+    check_clean_link("order");
+  endtask
+
+  function automatic void serial_of_write(input int p, input int i);
+    int serial;
+    serial = issue(p, 1, 32 + i, window0_address(4, fast_offset(i, 0)), 15);
+    transactions[serial].partial = i == 2;
+  endfunction
+
+  task automatic test_map();
+    logic [31:0] data;
+    logic [31:0] control;
+    int          counts_before [PORTS];
+    int          after;
+    int          first;
+    int          second;
+    int          serial;
+    logic [47:0] segment_start;
+    logic [63:0] entry;
+
+    start_links(4);
+    reg_expect(window_register(0, 0, 8), 32'h0, "window control after reset");
+    reg_expect(window_register(3, num_windows - 1, 0), 32'h0, "window base after reset");
+    check_entry(1, 5);
+    reg_expect(32'h0000_0800, 32'h0, "unmapped register");
+    reg_write(32'h0000_0800, 32'hFFFF_FFFF);
+    reg_expect(32'h0000_0800, 32'h0, "unmapped register after a write");
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    all_ready(100);
+
+    // refused size codes and sizes
+    set_window(0, 2, EXTRA_BASE, EXTRA_SIZE_CODE, 0);
+    reg_read(window_register(0, 2, 8), control);
+    set_window(0, 2, EXTRA_BASE, min_size_code() - 1, 1);
+    reg_expect(window_register(0, 2, 8), control, "window control after a refused size code");
+    set_window(0, 2, EXTRA_BASE, 48, 1);
+    reg_expect(window_register(0, 2, 8), control, "window control after size code 48");
+    begin
+      bit error;
+      ahb_transfer(window_register(0, 2, 8), 1, 32'h8000_0010, 3'b000, data, error);
+      if (!error) begin
+        fail("a byte write to WIN_CTRL was not refused");
+      end
+    end
+    reg_expect(window_register(0, 2, 8), control, "window control after a byte write");
+
+    // unwritten entries and window misses
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(REG_DECERRS, p, counts_before[p]);
+    end
+    serial = issue(2, 0, 1, SMALL_BASE + 5 * 4096 + 256, 3);
+    serial = issue(2, 1, 2, SMALL_BASE + 6 * 4096, 1);
+    serial = issue(3, 0, 1, MISS_BASE + 48'h1000, 7);
+    serial = issue(3, 1, 1, MISS_BASE + 48'h2000, 0);
+    drain(2000, "DECERR");
+    read_counter(REG_DECERRS, 2, after);
+    if (after - counts_before[2] != 2) begin
+      fail($sformatf("DECERRS of port 2 rose by %0d, expected 2", after - counts_before[2]));
+    end
+    read_counter(REG_DECERRS, 3, after);
+    if (after - counts_before[3] != 2) begin
+      fail($sformatf("DECERRS of port 3 rose by %0d, expected 2", after - counts_before[3]));
+    end
+
+    // bursts that end on the last byte of a segment of the smallest window
+    segment_start = SMALL_BASE + 3 * 4096;
+    serial = issue(2, 1, 3, segment_start + 4096 - 512, 15);
+    drain(2000, "write to the end of a segment");
+    serial = issue(2, 0, 3, segment_start + 4096 - 512, 15);
+    serial = issue(2, 0, 4, segment_start + 4095, 0, 0);
+    serial = issue(0, 0, 4, SMALL_BASE + 4096 - 256, 7);
+    drain(2000, "read to the end of a segment");
+
+    // table entries: reserved bits, clearing
+    entry = make_entry(remote_base(1, 7), 2, 9, 3);
+    entry[63:44] = 20'hABCDE;
+    set_entry(1, 100, entry);
+    check_entry(1, 100);
+    check_entry(0, 3);
+    clear_entry(0, 7);
+    check_entry(0, 7);
+    serial = issue(0, 0, 5, window0_address(7, fast_offset(1, 0)), 1);
+    drain(2000, "cleared entry");
+
+    // programming during traffic
+    for (int p = 0; p < 2; p++) begin
+      segment_mask[p] = 8'h0F;
+    end
+    random_traffic_settings();
+    decerr_percent = 0;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    repeat (100) @(posedge clk);
+    for (int p = 2; p < PORTS; p++) begin
+      set_window(p, 2, EXTRA_BASE, EXTRA_SIZE_CODE, 1);
+      for (int k = 0; k < 8; k++) begin
+        set_entry(p, 2 * (128 / num_windows) + k, make_entry(extra_remote_base(p, k), (k + p) % 4, 3, 2));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      check_entry(0, i);
+      check_entry(1, i);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(REG_CRC_ERRORS + 4 * c, data);
+      reg_read(REG_REPLAYS + 4 * c, data);
+    end
+    reg_expect(REG_LINK_STATUS, 32'h55, "link status during traffic");
+    for (int p = 2; p < PORTS; p++) begin
+      generator_base[p] = EXTRA_BASE;
+      generator_segment_bits[p] = EXTRA_SIZE_CODE - segment_bits();
+      generator[p] = GEN_RANDOM;
+    end
+    repeat (800) @(posedge clk);
+    drain(4000, "programming during traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      segment_mask[p] = 8'hFF;
+      generator_base[p] = LOCAL_BASE;
+      generator_segment_bits[p] = 25;
+    end
+
+    // exclusive pair that succeeds
+    first = issue(0, 0, 7, window0_address(0, fast_offset(9, 0)), 1);
+    transactions[first].lock = 1;
+    drain(1000, "exclusive read");
+    first = issue(0, 1, 7, window0_address(0, fast_offset(9, 0)), 1);
+    transactions[first].lock = 1;
+    transactions[first].resp_given = 1;
+    transactions[first].expected_resp = RESP_EXOKAY;
+    drain(1000, "exclusive write");
+    serial = issue(0, 0, 8, window0_address(0, fast_offset(9, 0)), 1);
+    drain(1000, "read after the exclusive write");
+
+    // exclusive pair broken by a write of another port to the same remote address
+    set_entry(1, 7, make_entry(remote_base(0, 0), 0, 1, 0));
+    first = issue(0, 0, 7, window0_address(0, fast_offset(10, 0)), 1);
+    transactions[first].lock = 1;
+    drain(1000, "second exclusive read");
+    serial = issue(1, 1, 2, window0_address(7, fast_offset(10, 0)), 1);
+    drain(1000, "write of another port");
+    second = issue(0, 1, 7, window0_address(0, fast_offset(10, 0)), 1);
+    transactions[second].lock = 1;
+    transactions[second].resp_given = 1;
+    transactions[second].expected_resp = RESP_OKAY;
+    drain(1000, "broken exclusive write");
+    serial = issue(0, 0, 8, window0_address(0, fast_offset(10, 0)), 1);
+    drain(1000, "read after the broken exclusive write");
+    check_remote_drained("map");
+    check_clean_link("map");
+  endtask
+
+  task automatic test_credit();
+    int serial;
+    start_links(6);
+    program_all(MAP_OWN);
+    for (int p = 0; p < PORTS; p++) begin
+      set_entry(p, 7, make_entry(remote_base(p, 7), (p + 1) % 4, 0, 0));
+    end
+    settle_remote(2);
+    u_remote.response_limit = 40;
+    all_ready(0);
+    // Segment 7 goes to the next channel under IDs of its own, so no request waits for another
+    // channel's responses while R and B are held.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 140; i++) begin
+        int id;
+        id = i % 8 == 7 ? 16 + i % 16 : i % 16;
+        if (i % 5 == 4) begin
+          serial = issue(p, 1, id, window0_address(i % 8, fast_offset(i, 0)), 1);
+        end else begin
+          serial = issue(p, 0, id, window0_address(i % 8, fast_offset(i, 0)), 7);
+        end
+      end
+    end
+    repeat (1500) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("credit: channel %0d: remote holds %0d credits, %0d entries, %0d cycles stalled", c,
+               u_remote.credit[c], u_remote.entries[c].size(), u_remote.credit_stalls[c]);
+      if (u_remote.credit[c] != 0 || u_remote.credit_stalls[c] == 0) begin
+        fail($sformatf("credit: channel %0d: the adapter's receive entries never filled (remote credit %0d)", c,
+                       u_remote.credit[c]));
+      end
+      if (u_remote.entries[c].size() != CREDITS) begin
+        fail($sformatf("credit: channel %0d: %0d remote entries in use, the adapter's credit not spent", c,
+                       u_remote.entries[c].size()));
+      end
+    end
+    // one R beat taken on port 0: its credit must come back in a credit-only flit
+    begin
+      int returns;
+      returns = u_remote.credit_returns_seen[0];
+      ready_percent[0] = 100;
+      @(posedge clk);
+      ready_percent[0] = 0;
+      repeat (60) @(posedge clk);
+      if (u_remote.credit_returns_seen[0] == returns) begin
+        fail("credit: no credit-only flit returned the credit of a beat taken while the channel was blocked");
+      end
+    end
+    all_ready(100);
+    drain(8000, "credit exhaustion");
+    check_remote_drained("credit");
+    check_clean_link("credit");
+  endtask
+
+  task automatic first_cycle_accesses();
+    int serial;
+    serial = issue(0, 0, 1, window0_address(0, fast_offset(20, 0)), 1);
+    transactions[serial].not_before = cycle + 1;
+    serial = issue(1, 1, 1, window0_address(0, fast_offset(20, 0)), 1);
+    transactions[serial].not_before = cycle + 1;
+    serial = issue(3, 0, 2, MISS_BASE, 0);
+    transactions[serial].not_before = cycle + 1;
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] status;
+    int          count;
+
+    // late remote, link delay 10, accesses offered from the first cycle
+    assert_reset(20);
+    first_cycle_accesses();
+    tx_init_only = 1;
+    release_reset(10, 100);
+    learn_windows();
+    set_window(0, 0, LOCAL_BASE, window0_size_code(), 1);
+    set_entry(0, 0, make_entry(remote_base(0, 0), 0, 1, 0));
+    set_window(1, 0, LOCAL_BASE, window0_size_code(), 1);
+    set_entry(1, 0, make_entry(remote_base(1, 0), 1, 1, 0));
+    all_ready(100);
+    if (cycle >= reset_fall_cycle + 20 + 100) begin
+      fail("reset: the map was not programmed before the remote left reset");
+    end
+    while (remote_reset) begin
+      @(posedge clk);
+    end
+    tx_init_only = 0;
+    wait_link_up();
+    drain(2000, "accesses offered in the first cycle after reset");
+    repeat (300) @(posedge clk);
+    reg_expect(REG_LINK_STATUS, 32'h55, "link status after a late remote");
+
+    // reset of both in mid-traffic
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    random_traffic_settings();
+    all_ready(80);
+    all_generators(GEN_RANDOM);
+    repeat (1200) @(posedge clk);
+    assert_reset(16);
+    first_cycle_accesses();
+    release_reset(10, 0);
+    learn_windows();
+    wait_link_up();
+    drain(2000, "accesses offered in the first cycle after a reset in traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(REG_DECERRS, p, count);
+      if (count != decerrs_seen[p] || count != (p == 2 ? 0 : 1)) begin
+        fail($sformatf("reset: port %0d: DECERRS %0d after the first-cycle accesses", p, count));
+      end
+    end
+    program_all(MAP_SPREAD);
+    all_ready(80);
+    all_generators(GEN_RANDOM);
+    repeat (800) @(posedge clk);
+    drain(4000, "traffic after a reset in traffic");
+    check_remote_drained("reset in traffic");
+
+    // reset of the remote alone
+    all_generators(GEN_RANDOM);
+    repeat (600) @(posedge clk);
+    u_remote.fatal_expected = 1;
+    u_remote.corrupt_first_init = 1;
+    @(posedge clk);
+    remote_reset <= 1'b1;
+    repeat (20) @(posedge clk);
+    remote_reset <= 1'b0;
+    repeat (2) @(posedge clk);
+    u_remote.corrupt_first_init = 0;
+    repeat (150) @(posedge clk);
+    reg_read(REG_LINK_STATUS, status);
+    if (status[11:0] != 12'hFAA) begin
+      fail($sformatf("remote reset alone: LINK_STATUS %h, expected fatal and ERROR on every channel", status));
+    end
+    repeat (4) @(posedge clk);
+    fatal_stop = 1;
+    tx_silent = 1;
+    repeat (300) @(posedge clk);
+    reg_read(REG_LINK_STATUS, status);
+    if (status[11:8] != 4'hF) begin
+      fail($sformatf("remote reset alone: fatal bits not sticky, LINK_STATUS %h", status));
+    end
+
+    // recovery by a reset of both
+    assert_reset(16);
+    release_reset(10, 0);
+    learn_windows();
+    wait_link_up();
+    program_all(MAP_SPREAD);
+    all_ready(80);
+    all_generators(GEN_RANDOM);
+    repeat (800) @(posedge clk);
+    drain(4000, "traffic after recovery");
+    check_remote_drained("recovery");
+    reg_expect(REG_LINK_STATUS, 32'h55, "link status after recovery");
+  endtask
+
+  // RUN
+  initial begin
+    int seed;
+    for (int p = 0; p < PORTS; p++) begin
+      master_enable[p] = 0;
+      generator[p] = GEN_OFF;
+      ready_percent[p] = 100;
+      segment_mask[p] = 8'hFF;
+      generator_base[p] = LOCAL_BASE;
+      generator_segment_bits[p] = 25;
+      rotate_next[p] = 0;
+      arvalid[p] = 1'b0;
+      awvalid[p] = 1'b0;
+      wvalid[p] = 1'b0;
+      rready[p] = 1'b0;
+      bready[p] = 1'b0;
+    end
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(longint'(seed));
+    clear_address_map();
+    check_reference_crc();
+    $display("run %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": begin
+        watchdog_limit = 30000;
+        test_workload();
+      end
+      "latency": begin
+        watchdog_limit = 30000;
+        test_latency();
+      end
+      "replay": begin
+        watchdog_limit = 40000;
+        test_replay();
+      end
+      "random": begin
+        watchdog_limit = 30000;
+        test_random();
+      end
+      "order": begin
+        watchdog_limit = 30000;
+        test_order();
+      end
+      "map": begin
+        watchdog_limit = 30000;
+        test_map();
+      end
+      "credit": begin
+        watchdog_limit = 30000;
+        test_credit();
+      end
+      "reset": begin
+        watchdog_limit = 40000;
+        test_reset();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
