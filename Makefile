@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/d2da.toml
 
 include tools/tools.mk
