@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.889
 .PHONY: bench
 
 $(BENCH_BUILD)/obj/Vd2da_tb: $(BENCH_RTL) $(BENCH_TB)
-	verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal --top-module d2da_tb \
+	verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 1000 --top-module d2da_tb \
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_TB)
 
 # A run passes when its last line, apart from the simulator's own report, is BENCH PASS.

@@ -1603,7 +1603,7 @@ module d2da_tb;
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d since the last reset: %0d flits taken, %0d corrupted each way (%0d, %0d), %0d NAKs sent, %0d received, %0d adapter replays seen",
+      $display("channel %0d since the last reset: %0d flits taken, %0d and %0d corrupted (from and to the adapter), %0d NAKs sent, %0d received, %0d adapter replays seen",
                c, u_remote.flits_accepted[c], u_remote.corrupted_rx[c], u_remote.corrupted_tx[c],
                u_remote.naks_sent[c], u_remote.naks_received[c], tx_jumps[c]);
     end
