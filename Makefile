@@ -4,25 +4,26 @@ SHELL := /bin/bash
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/d2da.toml
+SIGNOFF_CORES ?= 6
 
 include tools/tools.mk
 include tools/sim.mk
 include tools/pnr.mk
 include flow/flow.mk
 include tb/bench.mk
--include model/model.mk
+include model/model.mk
 
 # SIGN-OFF CHECKS
 .PHONY: check-function early ci signoff
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-early: place-global
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_global.def --out $(BUILD)/signoff/early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: check-function place-global check-floorplan equiv early
+ci: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
 signoff: place

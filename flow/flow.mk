@@ -124,14 +124,25 @@ layout-image: $(FLOW_BUILD)/d2da_placed.png
 check-floorplan: $(FLOW_BUILD)/check_floorplan.txt
 
 # CLOCK TREE
-CTS_INPUTS = $(FLOW_BUILD)/d2da_placed.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/cts.tcl
+# CTS_OPTIONS holds tree limits that the layout tool takes beyond the common
+# commands. Its value is kept in a file, so that a change redoes the tree.
+CTS_OPTIONS ?=
+CTS_INPUTS = $(FLOW_BUILD)/d2da_placed.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/cts.tcl \
+  $(FLOW_BUILD)/cts_options.txt
+
+$(FLOW_BUILD)/cts_options.txt: flow-force
+	@mkdir -p $(FLOW_BUILD)
+	@echo '$(CTS_OPTIONS)' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 $(FLOW_BUILD)/d2da_cts.hash: $(CTS_INPUTS) flow-force
 	$(call hash_inputs,$(CTS_INPUTS))
 
 $(FLOW_BUILD)/d2da_cts.odb $(FLOW_BUILD)/d2da_cts.def $(FLOW_BUILD)/d2da_cts.v &: $(FLOW_BUILD)/d2da_cts.hash
 	rm -f $(FLOW_BUILD)/d2da_cts.odb $(FLOW_BUILD)/d2da_cts.def $(FLOW_BUILD)/d2da_cts.v
-	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_cts.log
+	set -o pipefail; CTS_OPTIONS='$(CTS_OPTIONS)' $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR) flow/cts.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/d2da_cts.log
 
 # ROUTING
 ROUTE_INPUTS = $(FLOW_BUILD)/d2da_cts.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/route.tcl
@@ -149,8 +160,10 @@ FINAL_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) f
 $(FLOW_BUILD)/d2da_final.hash: $(FINAL_INPUTS) flow-force
 	$(call hash_inputs,$(FINAL_INPUTS))
 
-$(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.def $(FLOW_BUILD)/d2da_final.v &: $(FLOW_BUILD)/d2da_final.hash
-	rm -f $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.def $(FLOW_BUILD)/d2da_final.v
+FINAL_OUTPUTS = $(addprefix $(FLOW_BUILD)/d2da_final.,odb def v spef)
+
+$(FINAL_OUTPUTS) &: $(FLOW_BUILD)/d2da_final.hash
+	rm -f $(FINAL_OUTPUTS)
 	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_final.log
 
 # GDS
@@ -163,7 +176,7 @@ $(FLOW_BUILD)/d2da_final.gds.hash: $(GDS_INPUTS) flow-force
 
 $(FLOW_BUILD)/d2da_final.gds: $(FLOW_BUILD)/d2da_final.gds.hash
 	rm -f $@
-	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/d2da_final.def --top d2da \
+	set -o pipefail; taskset -c $(FLOW_CPUS) $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/d2da_final.def --top d2da \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	  $(addprefix --gds ,$(CELL_GDS)) --out $@ 2>&1 | tee $(FLOW_BUILD)/d2da_gds.log
 
@@ -175,22 +188,24 @@ $(FLOW_BUILD)/d2da_final.png: $(FLOW_BUILD)/d2da_final.def flow/final_image.tcl
 	test -s $@
 
 # CLOCK AND VT MEASUREMENTS
-# Each report is kept only when its check passes.
-$(FLOW_BUILD)/d2da_final_clock.txt: $(FLOW_BUILD)/d2da_final.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/clock_report.tcl
+# Each report is kept only when its check passes. The clock report reads the
+# tree stage (estimated wires) or the final database (extracted wires).
+$(FLOW_BUILD)/%_clock.txt: $(FLOW_BUILD)/%.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/clock_report.tcl
 	rm -f $@
-	set -o pipefail; CLOCK_DB=$(FLOW_BUILD)/d2da_final.odb CLOCK_REPORT=$@.new $(FLOW_ENV) \
-	  taskset -c $(FLOW_CPUS) $(PNR) flow/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
+	set -o pipefail; CLOCK_DB=$< CLOCK_REPORT=$@.new $(FLOW_ENV) \
+	  taskset -c $(FLOW_CPUS) $(PNR) flow/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/$*_clock.log
 	mv $@.new $@
 
 $(FLOW_BUILD)/d2da_final_vt.txt: $(FLOW_BUILD)/d2da_final.def flow/vt_share.py
 	set -o pipefail; $(FLOW_PYTHON) flow/vt_share.py $(FLOW_BUILD)/d2da_final.def | tee $@.new
 	mv $@.new $@
 
-.PHONY: cts route final gds layout-final clock-report vt-share
+.PHONY: cts route final gds layout-final clock-report-cts clock-report vt-share
 cts: $(FLOW_BUILD)/d2da_cts.odb
 route: $(FLOW_BUILD)/d2da_route.odb
 final: $(FLOW_BUILD)/d2da_final.odb
 gds: $(FLOW_BUILD)/d2da_final.gds
 layout-final: $(FLOW_BUILD)/d2da_final.png
+clock-report-cts: $(FLOW_BUILD)/d2da_cts_clock.txt
 clock-report: $(FLOW_BUILD)/d2da_final_clock.txt
 vt-share: $(FLOW_BUILD)/d2da_final_vt.txt

@@ -61,3 +61,39 @@ set scan_enable_fanout 24            ;# loads per leaf buffer of the scan enable
 set scan_enable_leaf BUFx4_ASAP7_75t_L
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
 set scan_out_buffer BUFx4_ASAP7_75t_L
+
+# FAST CORNER
+# Hold is repaired at both corners from the clock tree on. The macros have a
+# single view, which serves both corners.
+set fast_libs {}
+foreach lib $slow_libs {
+  if {![string match *fakeram7_* $lib]} {
+    lappend fast_libs [string map {_SS_ _FF_} $lib]
+  }
+}
+
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_cluster_size 32
+set clock_gate_pattern {^ICG}
+set clock_insertion_limit 350
+set clock_skew_limit 80
+set macro_clock_pin clk
+set trunk_rule {name clock_trunk width *1 spacing *2}  ;# the layers' width tables hold no double width
+
+# REPAIR AFTER THE TREE
+set setup_margin 10
+set hold_margin 10                   ;# extraction took 8 ps from hold at FF against the placement estimate
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# ROUTING
+set layer_adjustments {M2 0.3 M3 0.1 M4-M7 0}  ;# the least that leaves no overflow at global route
+set route_iterations 30              ;# the clean routes converged in 15
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

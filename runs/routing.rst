@@ -1,0 +1,154 @@
+Routing to GDS
+==============
+
+The routing stage starts from the clock tree database. Signals are routed on M2 to M7, the clock
+trunk has a rule of double spacing, and M8 and M9 carry only the power mesh. Setup and hold are
+repaired once more on the global routes, at both corners, before detailed routing. Filler cells
+follow the route, then the final views, the GDS merge and the picture are written. Timing in the
+final stage is read on extracted wires, with the same parasitics at SS and FF.
+
+Run route-1: first route
+------------------------
+
+On the netlist of d1e9320, global routing ended 208 tracks over the adjusted capacity on 202 gcell
+edges, all of them with free tracks left, at adjustments of 0.5 (M2), 0.3 (M3) and 0.2 (M4 to M7).
+Detailed routing converged in 45 s with no violations. The trunk rule of double width could not be drawn, because the layers' width
+tables hold no double width, and the router wrote 5,354 um of trunk wire at the least width without
+the rule. Filler placement then stopped, since a gap beside an SLVT cell needs an SLVT filler and only
+LVT fillers were given.
+
+The trunk rule is now double spacing at the least width, and fillers of every Vt are given.
+
+Run route-2: spacing rule, fillers of every Vt
+----------------------------------------------
+
+Only 13 um of trunk wire, at pins, was left without the rule. Detailed routing ended clean in 98 s
+after 14 iterations. On extracted wires setup was met at SS, and hold at FF missed by 3 ps on AXI
+write-data inputs:
+
+.. code-block:: text
+
+   axi3_wdata[219] (in)                   171.65
+   u_port3.w_main[253]/CLK                195.60   (185.60 latency, 10 uncertainty)
+   slack (VIOLATED)                        -2.99   corner ff
+
+The capture latency had grown from the estimate, so the hold margin went from 5 to 10 ps.
+
+Global route trials
+-------------------
+
+The global router was run alone on the clock tree database of route-2 to find adjustments that leave
+no overflow. The last spots lay at the south edge near x = 240 um and near x = 247 um, y = 138 um,
+one track over the adjusted capacity each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2
+     - M3
+     - M4 to M7
+     - gcell edges over capacity
+   * - 0.5
+     - 0.3
+     - 0.2
+     - 202
+   * - 0.45
+     - 0.25
+     - 0.15
+     - 133
+   * - 0.4
+     - 0.2
+     - 0.1
+     - 4
+   * - 0.35
+     - 0.15
+     - 0.05
+     - 3
+   * - 0.3
+     - 0.1
+     - 0
+     - 0
+
+Runs final-1 and final-2: complete flow under make
+--------------------------------------------------
+
+Both runs were made by ``make final gds layout-final clock-report vt-share`` on the netlist of
+667ed6d, from the floorplan on, with adjustments of 0.3, 0.1 and 0 and a hold margin of 10 ps. Run
+final-2 passed the tree limits through ``CTS_OPTIONS`` and read the extracted parasitics through
+SPEF, and repeated the figures of final-1. On this placement global routing left one M3 edge one
+track over the adjusted capacity, with free tracks, and detailed routing ended with no violations
+and no antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup slack SS (ps)
+     - hold slack SS (ps)
+     - hold slack FF (ps)
+     - cells
+   * - placement
+     - -3.0
+     -
+     -
+     - 145,334
+   * - clock tree (estimated)
+     - 8.8
+     - 21.8
+     - 10.0
+     - 171,037
+   * - global route (before repair)
+     - -23.7
+     - 2.5
+     - -9.9
+     -
+   * - global route (after repair)
+     - 18.9
+     - 22.2
+     - 10.0
+     -
+   * - final (extracted)
+     - 25.4
+     - 19.0
+     - 6.9
+     - 179,869
+
+Cells exclude fillers and taps. Hold repair added 22,626 cells after the tree and 8,352 more on the
+global routes, of which 29,983 are delay cells. Cell area grew from 26,354 to 29,270 um2 (11%).
+
+.. list-table:: Clock at SS on extracted wires (late arrivals)
+   :header-rows: 1
+
+   * - pins
+     - count
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - registers
+     - 41,413
+     - 271.9
+     - 291.9
+     - 333.1
+   * - macros
+     - 24
+     - 253.8
+     - 270.6
+     - 297.7
+
+Insertion is 333.1 ps against 350 and skew 79.4 ps against 80. On the estimated wires of the tree
+stage the same report read 349.1 ps and 77.4 ps. The SLVT share is 9.7% of 179,869
+cells. Run times on eight cores were 1.5 minutes for the clock tree, 3 minutes for routing (4.4 GB at
+most), 40 seconds for the final views, 5.5 minutes for the GDS merge and 1 minute for the picture.
+
+Not checked
+-----------
+
+- Sign-off's own DRC, LVS, IR drop and port skew checks were not run on this layout.
+- Skew is 0.6 ps inside its limit. The earliest macro (``g_channel[2].u_tx.u_replay_header``) sits on
+  a feed net two levels above the registers, 17 ps before the other macros.
+- Hold cells make up a sixth of all cells. Most of them delay input ports, because each input's
+  ``-min`` delay of 0 ps counts from the mean clock arrival, with the early and late derates on the
+  two clock paths. A real minimum delay from the neighbours would remove most of them.
+- Setup repair rebuilt some cones of logic and one reset gate in front of ``axi3_rready``, so the
+  routed netlist needs its own equivalence check.
+- About 2,000 outputs have no slew limit in the constraints, and the slowest reaches 301 ps.
