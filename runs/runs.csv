@@ -5,13 +5,13 @@ place-1,2026-12-21,6efa9d0,detailed placement,-175.8,-13660.0,,,,25664,design-ru
 place-2,2026-12-21,e50e856,detailed placement,-151.6,-998.9,,,,,setup repair at placement; repair used RVT cells; placement-timing.rst
 place-3,2026-12-21,25e9b18,detailed placement,-198.2,-647.2,,,,25563,RVT barred; worst path RX queue count; placement-timing.rst
 place-4,2026-12-21,667ed6d,detailed placement,-3.0,-3.0,,,,26354,RX and AHB paths rewritten; 131885 cells; placement-timing.rst
-cts-1,2026-12-21,WORKTREE,clock tree,,,,,,,15 ps hold margin; hold repair stopped at its buffer limit (32302); clock-tree.rst
-cts-2,2026-12-21,WORKTREE,clock tree,0.0,0.0,5.1,,,,insertion 368.3 ps and skew 160.0 ps; 29869 hold cells; clock-tree.rst
-cts-3,2026-12-21,WORKTREE,clock tree,-0.1,-0.1,-25.0,,,,60 ps slew aim; 2864 tree buffers; hold buffer limit reached; clock-tree.rst
-cts-4,2026-12-21,WORKTREE,clock tree,0.0,0.0,5.0,,,28350,macros one level up; delay cells for hold; 15017 hold cells; clock-tree.rst
-route-1,2026-12-21,WORKTREE,detailed route,,,,208,0,,double-width trunk rule drawn as taper; no SLVT filler; routing.rst
-route-2,2026-12-21,WORKTREE,final,0.0,0.0,-3.0,137,0,29061,extracted; hold at FF short on AXI inputs; routing.rst
-final-1,2026-12-21,WORKTREE,final,0.0,0.0,6.9,1,0,29270,netlist of 667ed6d; insertion 333.1 ps and skew 79.4 ps; SLVT 9.7%; routing.rst
-cts-5,2026-12-21,WORKTREE,clock tree,,,,,,,no tree limits; macros on one-level feed nets only; insertion 495.3 ps and skew 212.2 ps; clock-tree.rst
-cts-6,2026-12-21,WORKTREE,clock tree,0.0,0.0,10.0,,,,no tree limits; 8785 tree buffers; insertion 375.7 ps and skew 92.7 ps; clock-tree.rst
-final-2,2026-12-21,WORKTREE,final,0.0,0.0,6.9,1,0,29270,tree limits from CTS_OPTIONS; parasitics through SPEF; same figures as final-1; routing.rst
+cts-1,2026-12-21,612511e,clock tree,,,,,,,15 ps hold margin; hold repair stopped at its buffer limit (32302); clock-tree.rst
+cts-2,2026-12-21,612511e,clock tree,0.0,0.0,5.1,,,,insertion 368.3 ps and skew 160.0 ps; 29869 hold cells; clock-tree.rst
+cts-3,2026-12-21,612511e,clock tree,-0.1,-0.1,-25.0,,,,60 ps slew aim; 2864 tree buffers; hold buffer limit reached; clock-tree.rst
+cts-4,2026-12-21,612511e,clock tree,0.0,0.0,5.0,,,28350,macros one level up; delay cells for hold; 15017 hold cells; clock-tree.rst
+route-1,2026-12-21,612511e,detailed route,,,,208,0,,double-width trunk rule drawn as taper; no SLVT filler; routing.rst
+route-2,2026-12-21,612511e,final,0.0,0.0,-3.0,137,0,29061,extracted; hold at FF short on AXI inputs; routing.rst
+final-1,2026-12-21,612511e,final,0.0,0.0,6.9,1,0,29270,netlist of 667ed6d; insertion 333.1 ps and skew 79.4 ps; SLVT 9.7%; routing.rst
+cts-5,2026-12-21,612511e,clock tree,,,,,,,no tree limits; macros on one-level feed nets only; insertion 495.3 ps and skew 212.2 ps; clock-tree.rst
+cts-6,2026-12-21,612511e,clock tree,0.0,0.0,10.0,,,,no tree limits; 8785 tree buffers; insertion 375.7 ps and skew 92.7 ps; clock-tree.rst
+final-2,2026-12-21,612511e,final,0.0,0.0,6.9,1,0,29270,tree limits from CTS_OPTIONS; parasitics through SPEF; same figures as final-1; routing.rst
