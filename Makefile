@@ -17,7 +17,7 @@ include model/model.mk
 .PHONY: check-function early ci signoff
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
@@ -26,5 +26,7 @@ early: place
 ci: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# The whole sign-off, then the project's own checks that it does not make.
+signoff: final gds handoff clock-report vt-share
+	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full

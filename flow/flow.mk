@@ -209,3 +209,31 @@ layout-final: $(FLOW_BUILD)/d2da_final.png
 clock-report-cts: $(FLOW_BUILD)/d2da_cts_clock.txt
 clock-report: $(FLOW_BUILD)/d2da_final_clock.txt
 vt-share: $(FLOW_BUILD)/d2da_final_vt.txt
+
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= $(BUILD)/handoff
+VIEWS_SDC ?= constraints/d2da_views.sdc
+HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(VIEWS_SDC)
+
+$(HANDOFF_DIR)/d2da.lef: $(FLOW_BUILD)/d2da_final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; HANDOFF_VIEW=lef $(HANDOFF_ENV) taskset -c $(FLOW_CPUS) $(PNR) flow/handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/lef.log
+
+$(HANDOFF_DIR)/d2da_%.lib: $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.spef flow/handoff.tcl $(FLOW_CONSTRAINTS)
+	mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; HANDOFF_VIEW=$* $(HANDOFF_ENV) taskset -c $(FLOW_CPUS) $(PNR) flow/handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/lib_$*.log
+
+$(HANDOFF_DIR)/d2da_pins.csv: $(FLOW_BUILD)/d2da_final.def flow/pin_order.py
+	mkdir -p $(HANDOFF_DIR)
+	$(FLOW_PYTHON) flow/pin_order.py --def $< --out $@
+
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/d2da_final.gds $(HANDOFF_DIR)/d2da.lef $(HANDOFF_DIR)/d2da_ss.lib $(HANDOFF_DIR)/d2da_ff.lib \
+    $(HANDOFF_DIR)/d2da_pins.csv
+	cp $(FLOW_BUILD)/d2da_final.gds $(HANDOFF_DIR)/d2da.gds
+	cp $(FLOW_BUILD)/d2da_final.v $(HANDOFF_DIR)/d2da.v
+	cp $(FLOW_BUILD)/d2da_final.spef $(HANDOFF_DIR)/d2da.spef
+	cp constraints/d2da_func.sdc constraints/d2da_shift.sdc constraints/d2da_common.sdc constraints/d2da_ports.sdc \
+	  $(HANDOFF_DIR)
