@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import json
 import math
 import sys
@@ -117,6 +118,11 @@ def main():
     counts = {}
     for master_name, _ in netlist_instances(args.netlist, masters):
         master = masters[master_name]
+
+        # The outline is sized for the scan netlist, so each flop counts at its scan twin's size.
+        flop = re.match(r'DFFHQNx(\d)_ASAP7_75t_(L|SL|R)$', master_name)
+        if flop and f'SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}' in masters:
+            master = masters[f'SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}']
         area = master.width * master.height
         if master.kind.startswith('BLOCK'):
             macro_area += area
