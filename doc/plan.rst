@@ -553,9 +553,11 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle at 53% starting utilization, cells and macros over the core, fixed at RTL
-freeze from the synthesized scan netlist. The plan's estimate of about 12,500 um2 of cells and 21,969 um2 of
-macros gives a core of about 65,000 um2, 361 by 180 um. Each PHY channel owns a 90 um slice of the south edge,
-channel 0 at the west end, and each AXI port a quarter of the north edge, port 0 at the west end.
+freeze from the synthesized netlist with every flop counted at the size of its scan twin. The plan's estimate
+was about 12,500 um2 of cells. The synthesized netlist of 131,885 cells has 25,222 um2 of cells with scan
+flops and 21,969 um2 of macros, which at 53% need a core of 89,040 um2. With 2.16 um between die and core the
+die is 428.76 by 214.38 um and the core 424.44 by 210.06 um (52.93%). Each PHY channel owns a quarter of the
+south edge, channel 0 at the west end, and each AXI port a quarter of the north edge, port 0 at the west end.
 
 .. code-block:: text
 

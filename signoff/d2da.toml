@@ -2,10 +2,13 @@ include = "signoff/d2da.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/d2da_synth.v"
-def = "build/flow/d2da_final.def"
-gds = "build/flow/d2da_final.gds"
+def = "$layout/d2da_final.def"
+gds = "$layout/d2da_final.gds"
 
 [[mode]]
 name = "func"
