@@ -63,3 +63,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave decodes every transfer alike: burst type, protection and the sequential bit of HTRANS change nothing in its response"
