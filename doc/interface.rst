@@ -172,6 +172,7 @@ Registers
 ---------
 
 The AHB-Lite slave registers the address phase and the write data, and drives its response from registers.
+It decodes every transfer alike: ``ahb_hburst``, ``ahb_hprot`` and bit 0 of ``ahb_htrans`` are not read.
 
 .. list-table:: Wait states
    :header-rows: 1
