@@ -54,7 +54,9 @@
       "+test=order",
       "+test=map",
       "+test=credit",
-      "+test=reset"
+      "+test=reset",
+      "+test=start",
+      "+test=windows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,7 @@ module d2da_remote
   bit     corrupt_first_init = 0;            // corrupt the first init sent after each reset
   longint forced_nak [CHANNELS][$];          // cycles in which a NAK goes out whatever was received
   longint ack_hold_until [CHANNELS];         // keep sending the ack of the hold start until this cycle
+  int     init_hold [CHANNELS];              // idle flits sent in place of the first inits after reset
 
   // STATISTICS
   int     naks_sent [CHANNELS];
@@ -41,6 +42,7 @@ module d2da_remote
   longint up_flit_cycle [CHANNELS];          // edge at which the adapter first samples a flit that can bring it up
   longint talk_flit_cycle [CHANNELS];        // edge at which the adapter first samples a non-init flit
   int     credit_returns_seen [CHANNELS];    // credit-only flits from the adapter that carried credit
+  int     flop_tags_seen [CHANNELS];         // AR flits with a tag from 224 up
   longint flits_accepted [CHANNELS];
 
   // LINK STATE
@@ -52,6 +54,8 @@ module d2da_remote
   bit     adapter_talking [CHANNELS];        // a good non-init flit arrived since link-up
   bit     fresh [CHANNELS];                  // first cycle out of reset
   bit     adapter_sequenced [CHANNELS];      // the adapter has sent a sequenced flit since link-up
+  int     held_sent [CHANNELS];
+  int     held_seen [CHANNELS];
   logic [5:0] held_ack [CHANNELS];
 
   // RECEIVE SIDE
@@ -150,6 +154,7 @@ module d2da_remote
       credit_stalls[c] = 0;
       flits_accepted[c] = 0;
       credit_returns_seen[c] = 0;
+      flop_tags_seen[c] = 0;
     end
   endfunction
 
@@ -188,12 +193,17 @@ module d2da_remote
       corrupt_rx_idle[c] = 0;
       corrupt_tx_idle[c] = 0;
       up_flit_cycle[c] = -1;
+      held_sent[c] = 0;
+      held_seen[c] = 0;
     end
     monitors.delete();
   endfunction
 
   initial begin
     job_order = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      init_hold[c] = 0;
+    end
     clear_statistics();
     clear_state();
   end
@@ -523,6 +533,9 @@ module d2da_remote
       KIND_AR: begin
         read_job_t job;
         job.tag = request.tag;
+        if (request.tag >= 8'd224) begin
+          flop_tags_seen[c]++;
+        end
         job.port = request.port;
         job.id = request.id;
         job.addr = request.addr;
@@ -697,6 +710,15 @@ module d2da_remote
     logic [5:0]   ack;
     logic         nak;
     flit = '0;
+
+    // An idle flit in place of an init must not bring the adapter up, because the adapter has not
+    // seen an init yet.
+    if (state[c] == STATE_INIT && held_sent[c] < init_hold[c]) begin
+      held_sent[c]++;
+      flit.header.kind = KIND_IDLE;
+      flit.header.ack = 6'd63;
+      return {1'b1, phy_word(flit)};
+    end
     if (state[c] == STATE_INIT) begin
       flit.header.kind = KIND_INIT;
       flit.header.info[0] = peer_seen[c] && !fresh[c];
@@ -818,7 +840,9 @@ module d2da_remote
       while (outbound[c].size() > link_delay) begin
         out = outbound[c].pop_front();
       end
-      if (!reset && out[300]) begin
+      if (!reset && out[300] && held_seen[c] < held_sent[c]) begin
+        held_seen[c]++;
+      end else if (!reset && out[300]) begin
         header_t header;
         header = header_of(out[299:0]);
         if (up_flit_cycle[c] < 0 && (header.kind != KIND_INIT || header.info[0])) begin

@@ -81,6 +81,7 @@ module d2da_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic [15:0] scan_out;
+  logic        scan_en = 1'b0;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -124,6 +125,7 @@ module d2da_tb;
   logic [2:0]    pin_ahb_hburst;
   logic [3:0]    pin_ahb_hprot;
   logic [31:0]   pin_ahb_hwdata;
+  logic          pin_scan_en = 1'b0;
 
   always @(negedge clk) begin
     pin_awid <= awid;
@@ -163,6 +165,7 @@ module d2da_tb;
     pin_ahb_hburst <= ahb_hburst;
     pin_ahb_hprot <= ahb_hprot;
     pin_ahb_hwdata <= ahb_hwdata;
+    pin_scan_en <= scan_en;
   end
 
   // DESIGN AND REMOTE ADAPTER
@@ -354,7 +357,7 @@ module d2da_tb;
     .ahb_hresp,
     .ahb_hrdata,
 
-    .scan_en            (1'b0),
+    .scan_en            (pin_scan_en),
     .scan_in            (16'h0000),
     .scan_out
   );
@@ -2038,8 +2041,41 @@ module d2da_tb;
       end
     end
     drain(4000, "read back after four ports wrote");
+    flop_tag_stream();
     check_remote_drained("order");
     check_clean_link("order");
+  endtask
+
+  // Single-beat R flits at full rate read the tracker macro in every cycle, so the ARs granted
+  // meanwhile take flop tags. Long bursts among them check the burst length kept in a flop tag.
+  task automatic flop_tag_stream();
+    int lengths [8] = '{32, 45, 63, 100, 127, 160, 200, 255};
+    int serial;
+    int earlier [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      earlier[c] = u_remote.flop_tags_seen[c];
+    end
+    u_remote.response_limit = 512;
+    u_remote.read_latency = 20;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 240; i++) begin
+        if (i % 12 == 11) begin
+          int len;
+          len = lengths[(i / 12 + p) % 8];
+          serial = issue(p, 0, 64 + i % 32, window0_address(p, fast_offset(1000 + i, 0)), len, len > 127 ? 4 : 5);
+        end else begin
+          serial = issue(p, 0, 64 + i % 32, window0_address(p, fast_offset(1000 + i, 32 * (i % 128))), 0);
+        end
+      end
+    end
+    drain(12000, "single-beat reads with long bursts");
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("flop tags: channel %0d: %0d ARs with a flop tag", c, u_remote.flop_tags_seen[c] - earlier[c]);
+      if (u_remote.flop_tags_seen[c] == earlier[c]) begin
+        fail($sformatf("flop tags: channel %0d: no AR took a flop tag", c));
+      end
+    end
+    u_remote.response_limit = 96;
   endtask
 
   function automatic void serial_of_write(input int p, input int i);
@@ -2347,6 +2383,207 @@ module d2da_tb;
     reg_expect(REG_LINK_STATUS, 32'h55, "link status after recovery");
   endtask
 
+  task automatic test_start();
+    logic [31:0] status;
+    longint      released;
+
+    // idle flits from the remote before its first init
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.init_hold[c] = 150;
+    end
+    assert_reset(16);
+    released = cycle;
+    release_reset(2, 0);
+    learn_windows();
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_LINK_STATUS, status);
+      if (status[11:0] != 12'h000) begin
+        fail($sformatf("start: LINK_STATUS %h %0d cycles after reset with idle flits and no init", status,
+                       cycle - released));
+      end
+      repeat (20) @(posedge clk);
+    end
+    if (cycle >= released + 140) begin
+      fail("start: the idle flits ended before the link status was read");
+    end
+    wait_link_up();
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    random_traffic_settings();
+    all_ready(80);
+    all_generators(GEN_RANDOM);
+    repeat (600) @(posedge clk);
+    drain(4000, "traffic after idle flits ahead of the inits");
+    check_remote_drained("idle flits ahead of the inits");
+    check_clean_link("idle flits ahead of the inits");
+
+    // channel 3 comes up long after the others
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.init_hold[c] = c == 3 ? 400 : 0;
+    end
+    assert_reset(16);
+    first_cycle_accesses();
+    released = cycle;
+    release_reset(2, 0);
+    learn_windows();
+    set_window(0, 0, LOCAL_BASE, window0_size_code(), 1);
+    set_entry(0, 0, make_entry(remote_base(0, 0), 0, 1, 0));
+    set_window(1, 0, LOCAL_BASE, window0_size_code(), 1);
+    set_entry(1, 0, make_entry(remote_base(1, 0), 1, 1, 0));
+    all_ready(100);
+    while (cycle < released + 200) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_LINK_STATUS, status);
+      if (status[11:0] != 12'h015) begin
+        fail($sformatf("start: LINK_STATUS %h with channel 3 still waiting for an init", status));
+      end
+      repeat (30) @(posedge clk);
+    end
+    if (cycle >= released + 390) begin
+      fail("start: channel 3 was released before the link status was read");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (reads_taken[p] != 0 || writes_taken[p] != 0) begin
+        fail($sformatf("start: port %0d took a request before channel 3 was up", p));
+      end
+    end
+    wait_link_up();
+    drain(2000, "accesses offered while channel 3 was down");
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.init_hold[c] = 0;
+    end
+    check_remote_drained("late channel 3");
+    check_clean_link("late channel 3");
+  endtask
+
+  // Windows of many sizes, each probed with its canonical address and with every address bit
+  // flipped in turn. Table entries hold the complement of the canonical address, so a remote
+  // address bit taken from the wrong source shows.
+  localparam int SWEEP_SIZES [8] = '{16, 20, 24, 28, 31, 36, 40, 47};
+
+  function automatic logic [47:0] sweep_base(input int window);
+    return window == 7 ? 48'h8000_0000_0000 : 48'(window + 1) << 41;
+  endfunction
+
+  function automatic logic [47:0] sweep_canonical(input int port, input int window);
+    logic [47:0] below;
+    below = (48'd1 << SWEEP_SIZES[window]) - 48'd1;
+    return sweep_base(window) | (48'(mix64(longint'(port * 16 + window) + 64'h77)) & below & ~48'h1F);
+  endfunction
+
+  task automatic test_windows();
+    logic [47:0] base;
+    logic [47:0] canonical;
+    logic [47:0] segment_address;
+    logic [63:0] fresh_entry;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          size_code;
+    int          segment_size;
+    int          segment;
+    int          serial;
+    int          id;
+    int          index;
+
+    start_links(5);
+    settle_remote(2);
+    all_ready(100);
+
+    // every window register of every port, no traffic yet
+    // The windows are written from the top down with the enable set on even windows only, so a
+    // write that also lands in the window above it shows in that window's enable.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = num_windows - 1; w >= 0; w--) begin
+        base = {4'(p + 1), 4'(w), 8'(mix64(longint'(p * 32 + w))), 4'(w), 4'(p), 12'(mix64(longint'(p * 32 + w) + 1)),
+                12'b0};
+        set_window(p, w, base, min_size_code() + (p * num_windows + w) % (48 - min_size_code()), w % 2 == 0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < num_windows; w++) begin
+        base = {windows[p][w].base, 12'b0};
+        reg_expect(window_register(p, w, 0), {base[31:12], 12'b0}, "window base low");
+        reg_expect(window_register(p, w, 4), {16'b0, base[47:32]}, "window base high");
+        reg_expect(window_register(p, w, 8), {windows[p][w].enable, 25'b0, windows[p][w].size_code},
+                   "window control");
+      end
+    end
+
+    // windows of eight sizes, base bits below the size set
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 8 && w < num_windows; w++) begin
+        size_code = SWEEP_SIZES[w];
+        base = sweep_base(w) | (48'(mix64(longint'(p * 8 + w) + 64'h99)) & ((48'd1 << size_code) - 48'd1));
+        set_window(p, w, base, size_code, 1);
+        reg_expect(window_register(p, w, 8), {1'b1, 25'b0, 6'(size_code)}, "window control");
+        segment_size = size_code - segment_bits();
+        canonical = sweep_canonical(p, w);
+        for (int k = -1; k < segment_bits(); k++) begin
+          segment = int'((canonical >> segment_size) & ((48'd1 << segment_bits()) - 48'd1));
+          segment_address = canonical;
+          if (k >= 0) begin
+            segment ^= 1 << k;
+            segment_address ^= 48'd1 << (segment_size + k);
+          end
+          set_entry(p, w * (128 / num_windows) + segment, make_entry(~segment_address, (w + segment) % 4, w,
+                                                                     segment % 4));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      id = 0;
+      for (int w = 0; w < 8 && w < num_windows; w++) begin
+        canonical = sweep_canonical(p, w);
+        serial = issue(p, 0, id++ % 256, canonical, 0);
+        for (int b = 12; b < 48; b++) begin
+          serial = issue(p, 0, id++ % 256, canonical ^ (48'd1 << b), 0);
+        end
+      end
+    end
+    drain(6000, "window size sweep");
+
+    // Table commands while scan_en is high must not reach the macro. A read then cannot return
+    // the addressed entry, and a write leaves it as it was. The valid bit is in flops and already
+    // set, so the entry keeps translating to its old value.
+    repeat (64) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      canonical = sweep_canonical(p, 0);
+      check_entry(p, int'((canonical >> (SWEEP_SIZES[0] - segment_bits())) & ((48'd1 << segment_bits()) - 48'd1)));
+      canonical = sweep_canonical(p, 1);
+      index = (128 / num_windows) + int'((canonical >> (SWEEP_SIZES[1] - segment_bits())) &
+                                         ((48'd1 << segment_bits()) - 48'd1));
+      scan_en <= 1'b1;
+      repeat (2) @(posedge clk);
+      table_command(p, index, TBL_READ);
+      repeat (2) @(posedge clk);
+      scan_en <= 1'b0;
+      repeat (2) @(posedge clk);
+      reg_read(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), low);
+      reg_read(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), high);
+      if ({high, low} == entries[p][index]) begin
+        fail($sformatf("port %0d entry %0d: a table read while scan_en was high returned the entry", p, index));
+      end
+
+      fresh_entry = make_entry(remote_base(p, 3), (p + 2) % 4, 5, 1);
+      reg_write(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), fresh_entry[31:0]);
+      reg_write(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), fresh_entry[63:32]);
+      scan_en <= 1'b1;
+      repeat (2) @(posedge clk);
+      table_command(p, index, TBL_WRITE);
+      repeat (2) @(posedge clk);
+      scan_en <= 1'b0;
+      repeat (2) @(posedge clk);
+      check_entry(p, index);
+      serial = issue(p, 0, 7, canonical, 0);
+      drain(2000, "read after a table write under scan_en");
+      repeat (64) @(posedge clk);
+    end
+    check_remote_drained("windows");
+    check_clean_link("windows");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2403,6 +2640,14 @@ module d2da_tb;
       "reset": begin
         watchdog_limit = 40000;
         test_reset();
+      end
+      "start": begin
+        watchdog_limit = 30000;
+        test_start();
+      end
+      "windows": begin
+        watchdog_limit = 30000;
+        test_windows();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
