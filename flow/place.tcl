@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 4
+repair_timing -setup -setup_margin 10
 detailed_placement
 global_connect
 check_supply_pins

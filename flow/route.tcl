@@ -25,7 +25,9 @@ hold_clock_tree 1
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 2
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Extraction took up to 12 ps of hold at FF past the global-route estimate, so this last repair
+# keeps a wider margin than the tree stage.
+repair_timing -hold -hold_margin [expr {$hold_margin + 6}] -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
 hold_clock_tree 0
 detailed_placement

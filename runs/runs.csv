@@ -15,3 +15,7 @@ final-1,2026-12-21,612511e,final,0.0,0.0,6.9,1,0,29270,netlist of 667ed6d; inser
 cts-5,2026-12-21,612511e,clock tree,,,,,,,no tree limits; macros on one-level feed nets only; insertion 495.3 ps and skew 212.2 ps; clock-tree.rst
 cts-6,2026-12-21,612511e,clock tree,0.0,0.0,10.0,,,,no tree limits; 8785 tree buffers; insertion 375.7 ps and skew 92.7 ps; clock-tree.rst
 final-2,2026-12-21,612511e,final,0.0,0.0,6.9,1,0,29270,tree limits from CTS_OPTIONS; parasitics through SPEF; same figures as final-1; routing.rst
+final-3,2026-12-21,7bf46c7,final,0.0,0.0,6.9,1,0,29270,rebuilt from a clean flow folder; same figures as final-2
+place-5,2026-12-21,1b771fa,detailed placement,-136.2,-3486.9,,,,26364,outline sized for the scan netlist (428.76 x 214.38 um); request crossbar grant loop; outline.rst
+final-4,2026-12-21,1b771fa,final,0.0,0.0,-1.5,,0,,outline 428.76 x 214.38 um; hold at FF -1.5 ps; insertion 319.8 ps and skew 62.8 ps; SLVT 9.6%; outline.rst
+place-6,2026-12-21,WORKTREE,detailed placement,-140.5,-5552.9,,,,,setup repair at placement without a pass limit; outline.rst
