@@ -13,7 +13,3 @@ read_def $build_dir/d2da_final.def
 save_image -width 2400 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/d2da_final.png
-
-save_image -width 800 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/d2da_final_small.png

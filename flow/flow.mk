@@ -186,6 +186,7 @@ $(FLOW_BUILD)/d2da_final.png: $(FLOW_BUILD)/d2da_final.def flow/final_image.tcl
 	set -o pipefail; QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	  $(LAYOUT_VIEWER) -no_splash -exit flow/final_image.tcl 2>&1 | tee $(FLOW_BUILD)/final_image.log
 	test -s $@
+	convert $@ -resize 800x $(FLOW_BUILD)/d2da_final_small.png
 
 # CLOCK AND VT MEASUREMENTS
 # Each report is kept only when its check passes. The clock report reads the

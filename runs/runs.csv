@@ -18,4 +18,5 @@ final-2,2026-12-21,612511e,final,0.0,0.0,6.9,1,0,29270,tree limits from CTS_OPTI
 final-3,2026-12-21,7bf46c7,final,0.0,0.0,6.9,1,0,29270,rebuilt from a clean flow folder; same figures as final-2
 place-5,2026-12-21,1b771fa,detailed placement,-136.2,-3486.9,,,,26364,outline sized for the scan netlist (428.76 x 214.38 um); request crossbar grant loop; outline.rst
 final-4,2026-12-21,1b771fa,final,0.0,0.0,-1.5,,0,,outline 428.76 x 214.38 um; hold at FF -1.5 ps; insertion 319.8 ps and skew 62.8 ps; SLVT 9.6%; outline.rst
-place-6,2026-12-21,WORKTREE,detailed placement,-140.5,-5552.9,,,,,setup repair at placement without a pass limit; outline.rst
+place-6,2026-12-21,92c00a8,detailed placement,-140.5,-5552.9,,,,,setup repair at placement without a pass limit; outline.rst
+final-5,2026-12-21,92c00a8,final,0.0,0.0,6.0,1,0,,hold margin +6 ps on global routes; setup +34.3 ps at SS; insertion 328.1 ps and skew 66.0 ps; SLVT 7.8% of 198517 cells; outline.rst
