@@ -77,13 +77,14 @@ First review
      - The fakeram inputs need 50 ps of hold at every corner, some 7,000 macro inputs.
      - medium
      - Macros clocked early within the skew budget, or hold buffers counted in the area.
-     - clock tree run's hold report at FF and buffer count (first full pass)
+     - clock tree runs (run record of the clock tree): macros hang one level early, and 2,238 of 3,780 macro
+       inputs are driven by a hold cell
    * - 11
      - The table macros power up random, and a read of an unwritten segment finds valid set half the time.
      - medium
      - Valid bits in flops cleared by reset. Macro enables held off while ``scan_en`` is 1.
-     - ``map``: an unwritten entry after reset gives DECERR; the scan shift simulation checks that no macro is
-       written (first full pass)
+     - ``map``: an unwritten entry after reset gives DECERR; ``windows``: table commands under ``scan_en``
+       leave the table unchanged; ``make scan-shift`` checks that no macro is enabled during shift
    * - 12
      - The remote resets alone with flits unacknowledged and NAKs with ack 63, outside the window.
      - medium
@@ -95,7 +96,8 @@ First review
        66 to 81% full.
      - medium
      - The south band grows to 16 um, and the middle band shrinks.
-     - placement density map of the south band in the first placed run
+     - floorplan: the replay row starts 17 um above the core edge, which leaves a 16 um band of rows; the
+       density map of that band has not been read yet
 
 Second review
 -------------
@@ -129,7 +131,7 @@ Second review
      - Init is unsequenced and carries a peer-seen bit. A side goes up on an init with that bit set or on any
        non-init flit, and treats an init as a peer reset only after a non-init flit has arrived.
      - ``reset``: start-up with 10 cycles of link delay and with the remote leaving reset 100 cycles later;
-       the message-level link model
+       ``start``: idle flits before any init and one channel held back; the message-level link model
    * - 4
      - A corrupted idle flit causes a NAK, the replay reaches the receiver after it has accepted the same flits,
        and an out-of-sequence NAK starts a train of replays.
