@@ -49,12 +49,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and passes a two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "while scan_en is 1 the synchronizer flops load their chain neighbours, so rst_n reaches no flop"
-
 # SCAN PORTS IN FUNCTION
 # The specification gives scan ports no functional budget. Their chain ends still toggle in
 # function, so they are held to the fabric's 400 ps, like the AXI ports beside which they leave.
