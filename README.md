@@ -18,7 +18,9 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 The block is not signed off. The RTL, testbench, link models, constraints and the layout flow from synthesis to
 a routed database, GDS and hand-off views are in place, and the routed database meets setup and hold at SS and
 FF by the flow's own timing on extracted wires. The whole sign-off run, the placement timing bar and the
-mutation bar are open; `signoff/pending` lists each open item with its figure. Layout figures come from commit
+mutation bar are open; `signoff/pending` lists each open item with its figure. The first whole sign-off run had
+passed lock, design, size, structure, bench, coverage, equivalence and placement on the routed database when
+this was written (runs/signoff-first.rst). Layout figures come from commit
 92c00a8 and bench figures from commit 32f5904, which has the same RTL.
 
 | target | limit | measured | from |
@@ -41,8 +43,9 @@ mutation bar are open; `signoff/pending` lists each open item with its figure. L
 | scan chains of the routed netlist | 16, every flop | 16 chains of 2,588 or 2,589 flops, bit-exact, no macro enable during shift | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | see `signoff/pending` | sign-off `mutants` |
-| static IR drop | 3% per rail | not measured yet | whole sign-off run |
-| DRC and LVS | no error beyond a stock block's | not run yet | whole sign-off run |
+| static IR drop | 3% per rail | not judged yet | whole sign-off run, runs/signoff-first.rst |
+| DRC and LVS | no error beyond a stock block's | not judged yet | whole sign-off run, runs/signoff-first.rst |
+| sign-off timing, both modes, SS and FF | no violation | not judged yet | whole sign-off run, runs/signoff-first.rst |
 
 ## Use
 
