@@ -29,6 +29,9 @@ verdict, and the checks listed as not judged below stay open.
    * - crossings
      - fail, 3 of 4 items
      - 1,832
+   * - lvs
+     - pass, 7 of 7 items
+     - 3,017
    * - antenna, frozen, rebuilt
      - not applicable
      -
@@ -45,6 +48,6 @@ searches no crossings in shift mode, so the entry matched nothing. It was remove
 function-mode entry for the synchronizer passed.
 
 Not judged when this record was written: gatesim, mutants (judged in CI: 25 of 30 over all modules), rtl,
-macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+macros, grid, routing, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained,
 exceptions, levels, goals, faults and record. The flow's own timing on the same database, with extracted wires,
 had setup +34.3 ps at SS and hold +14.7 ps at SS and +6.0 ps at FF, which is not a sign-off figure.

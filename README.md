@@ -19,7 +19,7 @@ The block is not signed off. The RTL, testbench, link models, constraints and th
 a routed database, GDS and hand-off views are in place, and the routed database meets setup and hold at SS and
 FF by the flow's own timing on extracted wires. The whole sign-off run, the placement timing bar and the
 mutation bar are open; `signoff/pending` lists each open item with its figure. The first whole sign-off run had
-passed lock, design, size, structure, bench, coverage, equivalence and placement on the routed database when
+passed lock, design, size, structure, bench, coverage, equivalence, placement and LVS on the routed database when
 this was written (runs/signoff-first.rst). Layout figures come from commit
 92c00a8 and bench figures from commit 32f5904, which has the same RTL.
 
@@ -44,7 +44,7 @@ this was written (runs/signoff-first.rst). Layout figures come from commit
 | control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | see `signoff/pending` | sign-off `mutants` |
 | static IR drop | 3% per rail | not judged yet | whole sign-off run, runs/signoff-first.rst |
-| DRC and LVS | no error beyond a stock block's | not judged yet | whole sign-off run, runs/signoff-first.rst |
+| DRC and LVS | no error beyond a stock block's | LVS passed; DRC not judged yet | whole sign-off run, runs/signoff-first.rst |
 | sign-off timing, both modes, SS and FF | no violation | not judged yet | whole sign-off run, runs/signoff-first.rst |
 
 ## Use
@@ -56,7 +56,7 @@ The test command, which CI runs, is
 It runs the sign-off command's function checks (lock, design, bench, coverage and mutants), synthesis, the
 layout flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist to the
 RTL, the scan shift and four-state reset simulations, and the early sign-off run on the placed design. It takes
-about an hour on 15 cores. `make signoff` builds the routed block, the GDS and the hand-off views, runs the own
+about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other runs). `make signoff` builds the routed block, the GDS and the hand-off views, runs the own
 checks on the final netlist and then the whole sign-off; `make handoff` alone writes the views for integration. `make signoff` runs the whole sign-off. `make model` runs the link
 protocol models (outside CI).
 
