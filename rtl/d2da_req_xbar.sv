@@ -118,6 +118,9 @@ module d2da_req_xbar
   logic [3:0]              credit_available;
   logic [QUEUE_DEPTH-1:0]  queue_valid [NUM_CHANNELS];
   logic [3:0]              queue_port [NUM_CHANNELS][QUEUE_DEPTH];   // one-hot
+  logic [1:0]              queue_read [NUM_CHANNELS];
+  logic [1:0]              queue_write [NUM_CHANNELS];
+  logic [3:0]              w_turn [NUM_CHANNELS];                    // one-hot port at the head, or none
   logic [1:0]              pointer [NUM_CHANNELS];
 
   always_comb begin
@@ -144,7 +147,7 @@ module d2da_req_xbar
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        candidate[c][p] = head_valid[p] & head[p].channel[c] & (~head[p].is_data | (queue_valid[c][0] & queue_port[c][0][p]));
+        candidate[c][p] = head_valid[p] & head[p].channel[c] & (~head[p].is_data | w_turn[c][p]);
         candidate_no_read[c][p] = candidate[c][p] & ~head[p].is_read;
       end
       pick_any[c] = arbitrate(candidate[c], pointer[c]);
@@ -235,12 +238,24 @@ module d2da_req_xbar
   end
 
   // CREDITS
+  // Both next counts are formed from registers and the returned credits, so the
+  // grant only selects between them at the end of the cycle.
+  logic [7:0]              credit_kept [NUM_CHANNELS];
+  logic [7:0]              credit_spent [NUM_CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      credit_kept[c] = credit[c] + (credit_return_valid[c] ? 8'(credit_return_count[c]) : 8'd0);
+      credit_spent[c] = credit[c] - 8'd1 + (credit_return_valid[c] ? 8'(credit_return_count[c]) : 8'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (reset) begin
         credit[c] <= 8'(CREDITS);
       end else begin
-        credit[c] <= credit[c] + (credit_return_valid[c] ? 8'(credit_return_count[c]) : 8'd0) - 8'(granted[c]);
+        credit[c] <= granted[c] ? credit_spent[c] : credit_kept[c];
       end
     end
   end
@@ -261,12 +276,16 @@ module d2da_req_xbar
   end
 
   // W ORDER QUEUES
-  // Entry 0 is the head. An AW grant appends its port and the W beat with WLAST
-  // removes the head. A port holds at most one entry over all queues because
-  // its next AW follows its WLAST, so a queue never overflows.
+  // A ring of four entries for each channel. An AW grant writes its port at the
+  // write index and the W beat with WLAST frees the entry at the read index. A
+  // port holds at most one entry over all queues because its next AW follows its
+  // WLAST, so a queue never overflows. w_turn holds the port at the head, ready
+  // for the next cycle's eligibility, so the grant only selects its next value.
+  // An AW and a closing W are never granted on one channel in one cycle.
   logic [3:0]              queue_push;
   logic [3:0]              queue_pop;
-  logic [QUEUE_DEPTH-1:0]  queue_slot [NUM_CHANNELS];
+  logic [3:0]              queue_empty;
+  logic [3:0]              queue_second [NUM_CHANNELS];
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -276,7 +295,8 @@ module d2da_req_xbar
         queue_push[c] = queue_push[c] | (grant[c][p] & head[p].is_address);
         queue_pop[c] = queue_pop[c] | (grant[c][p] & head[p].closes);
       end
-      queue_slot[c] = ~queue_valid[c] & {queue_valid[c][QUEUE_DEPTH-2:0], 1'b1};
+      queue_empty[c] = ~|queue_valid[c];
+      queue_second[c] = {4{queue_valid[c][2'(queue_read[c] + 2'd1)]}} & queue_port[c][2'(queue_read[c] + 2'd1)];
     end
   end
 
@@ -284,26 +304,32 @@ module d2da_req_xbar
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (reset) begin
         queue_valid[c] <= '0;
-      end else if (queue_pop[c]) begin
-        queue_valid[c] <= queue_valid[c] >> 1;
-      end else if (queue_push[c]) begin
-        queue_valid[c] <= queue_valid[c] | queue_slot[c];
+        queue_read[c] <= '0;
+        queue_write[c] <= '0;
+        w_turn[c] <= '0;
+      end else begin
+        if (queue_push[c]) begin
+          queue_valid[c][queue_write[c]] <= 1'b1;
+          queue_write[c] <= queue_write[c] + 2'd1;
+        end
+        if (queue_pop[c]) begin
+          queue_valid[c][queue_read[c]] <= 1'b0;
+          queue_read[c] <= queue_read[c] + 2'd1;
+        end
+        if (queue_pop[c]) begin
+          w_turn[c] <= queue_second[c];
+        end else if (queue_push[c] && queue_empty[c]) begin
+          w_turn[c] <= grant[c];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (queue_pop[c]) begin
-        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-          queue_port[c][i] <= queue_port[c][i + 1];
-        end
-      end
-      if (queue_push[c]) begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (queue_slot[c][i]) begin
-            queue_port[c][i] <= grant[c];
-          end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push[c] && queue_write[c] == 2'(i)) begin
+          queue_port[c][i] <= grant[c];
         end
       end
     end
@@ -313,8 +339,10 @@ module d2da_req_xbar
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (!reset) begin
-        assert (!(queue_push[c] && queue_valid[c][QUEUE_DEPTH-1]));
-        assert (!(queue_pop[c] && !queue_valid[c][0]));
+        assert (!(queue_push[c] && queue_valid[c][queue_write[c]]));
+        assert (!(queue_pop[c] && !queue_valid[c][queue_read[c]]));
+        assert (!(queue_push[c] && queue_pop[c]));
+        assert (w_turn[c] == ({4{queue_valid[c][queue_read[c]]}} & queue_port[c][queue_read[c]]));
       end
     end
   end
