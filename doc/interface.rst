@@ -291,6 +291,10 @@ Where requests meet
    * - writes of several ports to one channel
      - Their AWs are granted in any order, and each write's W beats follow in the order of the AWs. Write data
        of two writes never interleave on a channel.
+   * - responses of several channels for one port in one cycle
+     - Rotating priority among the channels whose head is for that port, separately for R and B. After
+       reset channel 0 comes first. After a port takes an R burst or a B response from channel c, channel
+       c + 1 (modulo 4) comes first. An R burst holds the port from its first beat to RLAST.
    * - a response beat for a port whose R output is busy
      - It waits in its receive bank. The channel's later beats wait behind it, and the other channels go on.
    * - no credit on a channel
