@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build_dir/d2da_route.odb
+read_db $build_dir/d2da_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

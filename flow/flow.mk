@@ -154,8 +154,23 @@ $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def &: $(FLOW_BUILD)/d2da_
 	rm -f $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def
 	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_route.log
 
+# ECO
+# Threshold swaps on the routed database for the last setup misses on
+# extracted wires. The first script picks them, the second makes them on a
+# clean copy of the routed database.
+ECO_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/eco.tcl \
+  flow/eco_apply.tcl
+
+$(FLOW_BUILD)/d2da_eco.hash: $(ECO_INPUTS) flow-force
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/d2da_eco.odb $(FLOW_BUILD)/d2da_eco.def &: $(FLOW_BUILD)/d2da_eco.hash
+	rm -f $(FLOW_BUILD)/d2da_eco.odb $(FLOW_BUILD)/d2da_eco.def $(FLOW_BUILD)/d2da_eco_swaps.txt
+	$(RUN_PNR) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_eco.log
+	$(RUN_PNR) flow/eco_apply.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_eco_apply.log
+
 # FINAL VIEWS
-FINAL_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/final.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/d2da_eco.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/final.tcl
 
 $(FLOW_BUILD)/d2da_final.hash: $(FINAL_INPUTS) flow-force
 	$(call hash_inputs,$(FINAL_INPUTS))
@@ -201,9 +216,10 @@ $(FLOW_BUILD)/d2da_final_vt.txt: $(FLOW_BUILD)/d2da_final.def flow/vt_share.py
 	set -o pipefail; $(FLOW_PYTHON) flow/vt_share.py $(FLOW_BUILD)/d2da_final.def | tee $@.new
 	mv $@.new $@
 
-.PHONY: cts route final gds layout-final clock-report-cts clock-report vt-share
+.PHONY: cts route eco final gds layout-final clock-report-cts clock-report vt-share
 cts: $(FLOW_BUILD)/d2da_cts.odb
 route: $(FLOW_BUILD)/d2da_route.odb
+eco: $(FLOW_BUILD)/d2da_eco.odb
 final: $(FLOW_BUILD)/d2da_final.odb
 gds: $(FLOW_BUILD)/d2da_final.gds
 layout-final: $(FLOW_BUILD)/d2da_final.png
