@@ -20,3 +20,7 @@ place-5,2026-12-21,1b771fa,detailed placement,-136.2,-3486.9,,,,26364,outline si
 final-4,2026-12-21,1b771fa,final,0.0,0.0,-1.5,,0,,outline 428.76 x 214.38 um; hold at FF -1.5 ps; insertion 319.8 ps and skew 62.8 ps; SLVT 9.6%; outline.rst
 place-6,2026-12-21,92c00a8,detailed placement,-140.5,-5552.9,,,,,setup repair at placement without a pass limit; outline.rst
 final-5,2026-12-21,92c00a8,final,0.0,0.0,6.0,1,0,,hold margin +6 ps on global routes; setup +34.3 ps at SS; insertion 328.1 ps and skew 66.0 ps; SLVT 7.8% of 198517 cells; outline.rst
+synth-3,2026-12-21,9d13352,synthesis,,,,,,43728,request crossbar grant only selects; 133380 cells (41445 flops); request-crossbar.rst
+place-7,2026-12-21,9d13352,detailed placement,-4.5,-4.5,,,,26360,worst path port 0 strobe to window compare; request-crossbar.rst
+final-6,2026-12-21,9d13352,final,-3.7,-4.9,6.1,2,0,30427,hold at FF +6.1 ps; 2 global-route edges over the adjusted capacity by 2 tracks with free tracks; insertion 338.1 ps and skew 79.2 ps; SLVT 6.1%; request-crossbar.rst
+eco-1,2026-12-21,75b7754,ECO,0.0,0.0,6.1,,0,30427,6 threshold swaps on the routed database; setup +10.2 ps at SS; request-crossbar.rst
