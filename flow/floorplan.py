@@ -15,6 +15,11 @@ ROW_PAIR = 0.54              # two rows, so the rails alternate evenly
 MACRO_GRID_Y = 2.16          # common multiple of the row height and the M4 pitch
 GRID = 0.001                 # manufacturing grid
 
+# RTL FREEZE
+# The die that 53% and 2:1 gave for the scan netlist at RTL freeze. Later netlists keep it; their
+# own outline and utilization are only reported.
+FROZEN_DIE = (428.76, 214.38)
+
 # BANDS, SOUTH TO NORTH
 SOUTH_BAND = 17.28           # TX output and RX input registers under the replay row
 STACK_GAP = 0.48             # between the 64x28 header and the tracker above it
@@ -136,7 +141,13 @@ def main():
     if counts != expected:
         sys.exit(f'floorplan: the netlist has macros {counts}, the floorplan holds {expected}')
 
-    die_width, die_height, core_width, core_height = outline(cell_area + macro_area)
+    own_outline = outline(cell_area + macro_area)
+    die_width, die_height = FROZEN_DIE
+    core_width = round(die_width - 2 * CORE_MARGIN, 6)
+    core_height = round(die_height - 2 * CORE_MARGIN, 6)
+    if own_outline[:2] != FROZEN_DIE:
+        print(f'floorplan: this netlist alone would give a die of {own_outline[0]} x {own_outline[1]} um; '
+              f'the frozen die is kept')
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 6), round(CORE_MARGIN + core_height, 6))
     slots, bands, bounds = place(masters, core)
 
@@ -154,6 +165,7 @@ def main():
         'utilization': UTILIZATION,
         'aspect': ASPECT,
         'die': [0.0, 0.0, die_width, die_height],
+        'die_area': round(die_width * die_height, 3),
         'core': list(core),
         'slice_bounds': bounds,
         'bands': bands,

@@ -63,3 +63,9 @@ output_ns = [0.0, 0.400]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave decodes every transfer alike: burst type, protection and the sequential bit of HTRANS change nothing in its response"
+
+# ECO
+# The ECO stage swaps cells of the routed database to another threshold voltage in place.
+[frozen]
+start = "$layout/d2da_route.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
