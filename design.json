@@ -56,7 +56,8 @@
       "+test=credit",
       "+test=reset",
       "+test=start",
-      "+test=windows"
+      "+test=windows",
+      "+test=backlog"
     ]
   },
   "spec": "doc/plan.rst",

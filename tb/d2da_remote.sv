@@ -30,6 +30,7 @@ module d2da_remote
   longint forced_nak [CHANNELS][$];          // cycles in which a NAK goes out whatever was received
   longint ack_hold_until [CHANNELS];         // keep sending the ack of the hold start until this cycle
   int     init_hold [CHANNELS];              // idle flits sent in place of the first inits after reset
+  bit     hold_responses [CHANNELS];         // start no R burst or B until cleared
 
   // STATISTICS
   int     naks_sent [CHANNELS];
@@ -43,6 +44,7 @@ module d2da_remote
   longint talk_flit_cycle [CHANNELS];        // edge at which the adapter first samples a non-init flit
   int     credit_returns_seen [CHANNELS];    // credit-only flits from the adapter that carried credit
   int     flop_tags_seen [CHANNELS];         // AR flits with a tag from 224 up
+  int     ars_seen [CHANNELS];
   longint flits_accepted [CHANNELS];
 
   // LINK STATE
@@ -125,6 +127,7 @@ module d2da_remote
   int             queued_flits [CHANNELS];
   longint         job_order;
   write_context_t aw_order [CHANNELS][$];
+  bit             tag_busy [CHANNELS][256];  // AR taken, last R beat not sent
   bit             strobe_pending [CHANNELS];
   logic [31:0]    strobe_value [CHANNELS];
 
@@ -155,6 +158,7 @@ module d2da_remote
       flits_accepted[c] = 0;
       credit_returns_seen[c] = 0;
       flop_tags_seen[c] = 0;
+      ars_seen[c] = 0;
     end
   endfunction
 
@@ -195,6 +199,10 @@ module d2da_remote
       up_flit_cycle[c] = -1;
       held_sent[c] = 0;
       held_seen[c] = 0;
+      hold_responses[c] = 0;
+      for (int tag = 0; tag < 256; tag++) begin
+        tag_busy[c][tag] = 0;
+      end
     end
     monitors.delete();
   endfunction
@@ -536,6 +544,12 @@ module d2da_remote
         if (request.tag >= 8'd224) begin
           flop_tags_seen[c]++;
         end
+        ars_seen[c]++;
+        if (tag_busy[c][request.tag]) begin
+          fail($sformatf("channel %0d: AR of port %0d id %0d with tag %0d, whose burst has not been sent", c,
+                         request.port, request.id, request.tag));
+        end
+        tag_busy[c][request.tag] = 1;
         job.port = request.port;
         job.id = request.id;
         job.addr = request.addr;
@@ -653,12 +667,33 @@ module d2da_remote
     burst_beat[c]++;
     if (burst_beat[c] > int'(job.len)) begin
       burst_active[c] = 0;
+      tag_busy[c][job.tag] = 0;
     end
     queued_flits[c]--;
   endfunction
 
   function automatic bit response_waiting(input int c);
+    if (hold_responses[c] && !burst_active[c]) begin
+      return 0;
+    end
     return burst_active[c] || b_ready(c) || choose_read(c) >= 0;
+  endfunction
+
+  // R and B jobs of a channel whose latency has run out
+  function automatic int responses_ready(input int c);
+    int count;
+    count = 0;
+    foreach (read_jobs[c][i]) begin
+      if (read_jobs[c][i].ready <= cycle) begin
+        count++;
+      end
+    end
+    foreach (b_jobs[c][i]) begin
+      if (b_jobs[c][i].ready <= cycle) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic bit next_response(input int c, output flit_t flit);

@@ -2584,6 +2584,71 @@ module d2da_tb;
     check_clean_link("windows");
   endtask
 
+  // RESPONSES HELD AT THE REMOTE
+  function automatic void hold_all(input bit hold);
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.hold_responses[c] = hold;
+    end
+  endfunction
+
+  // Every port reads from its own channel. With the responses held, a channel must take exactly
+  // 256 ARs, one for each tag, and the rest wait until bursts complete and free their tags.
+  task automatic tag_limit_round(input int round);
+    int     earlier [CHANNELS];
+    int     seen;
+    int     serial;
+    longint quiet_since;
+    int     last_total;
+    longint limit;
+    hold_all(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      earlier[c] = u_remote.ars_seen[c];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 296; i++) begin
+        serial = issue(p, 0, i % 64, window0_address(i % 8, fast_offset(1200 + i, 32 * (round + i % 4))), 0);
+      end
+    end
+    quiet_since = cycle;
+    last_total = -1;
+    limit = cycle + 6000;
+    while (cycle - quiet_since < 200 && cycle < limit) begin
+      int total;
+      @(posedge clk);
+      total = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        total += u_remote.ars_seen[c];
+      end
+      if (total != last_total) begin
+        last_total = total;
+        quiet_since = cycle;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      seen = u_remote.ars_seen[c] - earlier[c];
+      $display("tags: round %0d: channel %0d took %0d ARs with every response held", round, c, seen);
+      if (seen != 256) begin
+        fail($sformatf("tags: round %0d: channel %0d took %0d ARs with no tag freed, expected 256", round, c, seen));
+      end
+    end
+    hold_all(0);
+    drain(8000, $sformatf("tags round %0d", round));
+  endtask
+
+  task automatic test_backlog();
+    // every tag in use, twice
+    start_links(4);
+    program_all(MAP_OWN);
+    settle_remote(0);
+    all_ready(100);
+    u_remote.response_limit = 2048;
+    tag_limit_round(0);
+    tag_limit_round(1);
+    u_remote.response_limit = 96;
+    check_remote_drained("backlog");
+    check_clean_link("backlog");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2648,6 +2713,10 @@ module d2da_tb;
       "windows": begin
         watchdog_limit = 30000;
         test_windows();
+      end
+      "backlog": begin
+        watchdog_limit = 40000;
+        test_backlog();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
