@@ -509,6 +509,8 @@ module d2da_tb;
   } probe_t;
 
   probe_t     probes [CHANNELS][$];
+  bit         order_logging = 0;
+  longint     r_beat_cycle [PORTS][$];
   int         request_latency_min = 1 << 30;
   int         request_latency_max = -1;
   int         request_latency_samples = 0;
@@ -808,6 +810,9 @@ module d2da_tb;
     if (rdata[p] != expected) begin
       fail($sformatf("port %0d: read %0d id %0d beat %0d at %h: RDATA differs", p, serial, id, t.beats_received,
                      t.addr));
+    end
+    if (order_logging) begin
+      r_beat_cycle[p].push_back(cycle);
     end
     last_beat = t.beats_received == int'(t.len);
     if (rlast[p] != last_beat) begin
@@ -2585,11 +2590,36 @@ module d2da_tb;
   endtask
 
   // RESPONSES HELD AT THE REMOTE
+  int order_page = 0;
+
+  function automatic logic [47:0] held_address(input int segment);
+    order_page = (order_page + 1) % 3000;
+    return window0_address(segment, fast_offset(500 + order_page, 0));
+  endfunction
+
   function automatic void hold_all(input bit hold);
     for (int c = 0; c < CHANNELS; c++) begin
       u_remote.hold_responses[c] = hold;
     end
   endfunction
+
+  task automatic wait_responses_ready(input logic [3:0] channels, input int count, input string what);
+    longint limit;
+    bit     ready;
+    limit = cycle + 2000;
+    do begin
+      @(posedge clk);
+      ready = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channels[c] && u_remote.responses_ready(c) != count) begin
+          ready = 0;
+        end
+      end
+    end while (!ready && cycle < limit);
+    if (!ready) begin
+      fail($sformatf("%s: the remote never held %0d responses on each of channels %b", what, count, channels));
+    end
+  endtask
 
   // Every port reads from its own channel. With the responses held, a channel must take exactly
   // 256 ARs, one for each tag, and the rest wait until bursts complete and free their tags.
@@ -2635,7 +2665,47 @@ module d2da_tb;
     drain(8000, $sformatf("tags round %0d", round));
   endtask
 
+  // With the port's R output stalled, bursts pile up in the receive banks. Once the port takes R
+  // again, the banks hand on one beat a cycle, so the beats leave on consecutive cycles.
+  task automatic backlog_drain(input int p, input int lengths [$], input string what);
+    int serial;
+    int beats;
+    int gaps;
+    hold_all(1);
+    ready_percent[p] = 0;
+    beats = 0;
+    foreach (lengths[i]) begin
+      serial = issue(p, 0, 8'(i % 16), held_address(i % 8), lengths[i] - 1);
+      beats += lengths[i];
+    end
+    wait_responses_ready(4'(1 << p), lengths.size(), what);
+    hold_all(0);
+    while (u_remote.read_jobs[p].size() != 0 || u_remote.burst_active[p]) begin
+      @(posedge clk);
+    end
+    repeat (60) @(posedge clk);
+    r_beat_cycle[p].delete();
+    order_logging = 1;
+    ready_percent[p] = 100;
+    drain(2000, what);
+    order_logging = 0;
+    gaps = 0;
+    for (int i = 1; i < r_beat_cycle[p].size(); i++) begin
+      if (r_beat_cycle[p][i] != r_beat_cycle[p][i - 1] + 1) begin
+        gaps++;
+      end
+    end
+    $display("%s: %0d beats in %0d cycles", what, r_beat_cycle[p].size(),
+             r_beat_cycle[p].size() > 0 ? r_beat_cycle[p][$] - r_beat_cycle[p][0] + 1 : 0);
+    if (r_beat_cycle[p].size() != beats || gaps != 0) begin
+      fail($sformatf("%s: %0d of %0d beats left the receive banks, with %0d gaps", what, r_beat_cycle[p].size(),
+                     beats, gaps));
+    end
+  endtask
+
   task automatic test_backlog();
+    int pattern [$];
+
     // every tag in use, twice
     start_links(4);
     program_all(MAP_OWN);
@@ -2645,6 +2715,17 @@ module d2da_tb;
     tag_limit_round(0);
     tag_limit_round(1);
     u_remote.response_limit = 96;
+
+    // backlogs of short bursts
+    for (int i = 0; i < 48; i++) begin
+      pattern.push_back(i % 4 == 3 ? 2 : 1);
+    end
+    backlog_drain(0, pattern, "backlog of three single beats and a pair");
+    pattern.delete();
+    for (int i = 0; i < 40; i++) begin
+      pattern.push_back(1 + int'(mix64(longint'(i) + 64'h51) % 3));
+    end
+    backlog_drain(2, pattern, "backlog of bursts of one to three beats");
     check_remote_drained("backlog");
     check_clean_link("backlog");
   endtask
