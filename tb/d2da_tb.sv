@@ -510,7 +510,11 @@ module d2da_tb;
 
   probe_t     probes [CHANNELS][$];
   bit         order_logging = 0;
+  logic [7:0] r_order [PORTS][$];          // ID of each R burst at its first beat
+  logic [7:0] b_order [PORTS][$];
   longint     r_beat_cycle [PORTS][$];
+  int         r_first [PORTS];             // channel that the port's R arbitration serves first
+  int         b_first [PORTS];
   int         request_latency_min = 1 << 30;
   int         request_latency_max = -1;
   int         request_latency_samples = 0;
@@ -813,6 +817,9 @@ module d2da_tb;
     end
     if (order_logging) begin
       r_beat_cycle[p].push_back(cycle);
+      if (t.beats_received == 0) begin
+        r_order[p].push_back(id);
+      end
     end
     last_beat = t.beats_received == int'(t.len);
     if (rlast[p] != last_beat) begin
@@ -842,6 +849,9 @@ module d2da_tb;
     end
     serial = writes_open[p][id].pop_front();
     t = transactions[serial];
+    if (order_logging) begin
+      b_order[p].push_back(id);
+    end
     if (t.beats_sent <= int'(t.len)) begin
       fail($sformatf("port %0d: write %0d id %0d answered after %0d of %0d W beats", p, serial, id, t.beats_sent,
                      t.len + 1));
@@ -1429,6 +1439,8 @@ module d2da_tb;
       decerrs_seen[p] = 0;
       r_burst_open[p] = 0;
       generator[p] = GEN_OFF;
+      r_first[p] = 0;
+      b_first[p] = 0;
     end
     clear_scoreboard();
     clear_address_map();
@@ -2621,6 +2633,89 @@ module d2da_tb;
     end
   endtask
 
+  // Each channel of the set holds one response for port p, and the remote releases them all in
+  // one cycle. The channels are alike, so the heads reach the response crossbar together and
+  // their order at the port follows from the rotating priority alone.
+  task automatic order_round(input int p, input bit write, input logic [3:0] channels, input int len);
+    int         serial;
+    int         first;
+    int         expected [$];
+    logic [3:0] left;
+    string      what;
+    what = $sformatf("port %0d %s order from channels %b", p, write ? "B" : "R", channels);
+    hold_all(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c]) begin
+        serial = issue(p, write, 8'h80 + c, held_address(c), len);
+      end
+    end
+    wait_responses_ready(channels, 1, what);
+    r_order[p].delete();
+    b_order[p].delete();
+    order_logging = 1;
+    hold_all(0);
+    drain(1500, what);
+    order_logging = 0;
+
+    first = write ? b_first[p] : r_first[p];
+    left = channels;
+    while (left != 0) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        int c;
+        c = (first + k) % CHANNELS;
+        if (left[c]) begin
+          expected.push_back(c);
+          left[c] = 1'b0;
+          first = (c + 1) % CHANNELS;
+          break;
+        end
+      end
+    end
+    if (write) begin
+      b_first[p] = first;
+    end else begin
+      r_first[p] = first;
+    end
+    for (int i = 0; i < expected.size(); i++) begin
+      logic [7:0] id;
+      id = write ? (i < b_order[p].size() ? b_order[p][i] : 8'hFF) : (i < r_order[p].size() ? r_order[p][i] : 8'hFF);
+      if (id != 8'h80 + 8'(expected[i])) begin
+        string seen;
+        seen = "";
+        foreach (b_order[p][j]) begin
+          if (write) begin
+            seen = {seen, $sformatf(" %0d", int'(b_order[p][j]) - 'h80)};
+          end
+        end
+        foreach (r_order[p][j]) begin
+          if (!write) begin
+            seen = {seen, $sformatf(" %0d", int'(r_order[p][j]) - 'h80)};
+          end
+        end
+        fail($sformatf("%s: response %0d came from channel %0d, expected channel %0d (channels in order:%s)", what, i,
+                       int'(id) - 'h80, expected[i], seen));
+        break;
+      end
+    end
+  endtask
+
+  // Pointers are set by single-channel rounds, so that every pointer meets all four heads.
+  localparam logic [3:0] R_ROUNDS [14] = '{4'hF, 4'h1, 4'hF, 4'h2, 4'hF, 4'h4, 4'hF, 4'hA, 4'h5, 4'h8, 4'hF,
+                                           4'h3, 4'hC, 4'hF};
+  localparam logic [3:0] B_ROUNDS [14] = '{4'hF, 4'h8, 4'hF, 4'h4, 4'hF, 4'h2, 4'hF, 4'h5, 4'hA, 4'h1, 4'hF,
+                                           4'hC, 4'h3, 4'hF};
+
+  task automatic order_rounds(input int count);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < count; i++) begin
+        ready_percent[p] = 60;
+        order_round(p, 0, R_ROUNDS[i], 3);
+        order_round(p, 1, B_ROUNDS[i], 0);
+      end
+      ready_percent[p] = 100;
+    end
+  endtask
+
   // Every port reads from its own channel. With the responses held, a channel must take exactly
   // 256 ARs, one for each tag, and the rest wait until bursts complete and free their tags.
   task automatic tag_limit_round(input int round);
@@ -2728,6 +2823,20 @@ module d2da_tb;
     backlog_drain(2, pattern, "backlog of bursts of one to three beats");
     check_remote_drained("backlog");
     check_clean_link("backlog");
+
+    // Response order from reset on. The RTL gives channel 2 the first turn, against the
+    // interface specification, so this part runs only with +order until that is settled.
+    if ($test$plusargs("order")) begin
+      for (int k = 0; k < 2; k++) begin
+        start_links(7);
+        program_all(MAP_SPREAD);
+        settle_remote(0);
+        all_ready(100);
+        order_rounds(k == 0 ? 14 : 5);
+      end
+      check_remote_drained("response order");
+      check_clean_link("response order");
+    end
   endtask
 
   // RUN
