@@ -31,6 +31,7 @@ module d2da_remote
   longint ack_hold_until [CHANNELS];         // keep sending the ack of the hold start until this cycle
   int     init_hold [CHANNELS];              // idle flits sent in place of the first inits after reset
   bit     hold_responses [CHANNELS];         // start no R burst or B until cleared
+  bit     deaf = 0;                          // ignore the adapter, while its state is not defined
 
   // STATISTICS
   int     naks_sent [CHANNELS];
@@ -296,6 +297,9 @@ module d2da_remote
     header_t      header;
     bit           corrupt;
     word = word_in;
+    if (deaf) begin
+      return;
+    end
     if (!valid) begin
       if (state[c] == STATE_UP && adapter_talking[c] && !fatal_expected) begin
         fail($sformatf("channel %0d: phy_tx valid low while the link is up", c));

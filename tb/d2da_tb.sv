@@ -482,6 +482,7 @@ module d2da_tb;
   bit     fatal_stop = 0;
   bit     tx_init_only = 0;
   bit     tx_silent = 0;
+  bit     scan_quiet = 0;                  // the block's state is not defined, so nothing is judged
 
   // MONITOR STATE
   bit         measuring = 0;
@@ -1101,6 +1102,9 @@ module d2da_tb;
     bit took_ar;
     bit took_aw;
     bit took_w;
+    if (scan_quiet) begin
+      return;
+    end
     took_ar = arvalid[p] && arready[p];
     took_aw = awvalid[p] && awready[p];
     took_w = wvalid[p] && wready[p];
@@ -1159,6 +1163,9 @@ module d2da_tb;
 
   function automatic void watch_tx(input int c);
     header_t header;
+    if (scan_quiet) begin
+      return;
+    end
     header = header_of(phy_tx_data[c]);
     if (!rst_n && cycle >= reset_fall_cycle + 6 && phy_tx_valid[c]) begin
       fail($sformatf("channel %0d: phy_tx valid during reset", c));
@@ -1234,7 +1241,7 @@ module d2da_tb;
 
   function automatic void watch_rx(input int c);
     header_t header;
-    if (!rst_n || !phy_rx_valid[c]) begin
+    if (scan_quiet || !rst_n || !phy_rx_valid[c]) begin
       return;
     end
     header = header_of(phy_rx_data[c]);
@@ -2398,6 +2405,115 @@ module d2da_tb;
     drain(4000, "traffic after recovery");
     check_remote_drained("recovery");
     reg_expect(REG_LINK_STATUS, 32'h55, "link status after recovery");
+
+    // scan pulse in mid-traffic, then a reset of both
+    scan_pulse_in_traffic();
+  endtask
+
+  // SCAN PULSE IN TRAFFIC
+  // The clock gates open and the scan flops shift while scan_en is 1, so the specification does
+  // not define the block's state after a pulse. The block and the remote are therefore reset
+  // before the pulse ends, nothing is judged from the pulse to the end of that reset, and only
+  // the traffic after it is checked.
+  bit table_commands_running = 0;
+  bit table_commands_done = 1;
+
+  // AHB writes whose waits are bounded, since hreadyout is not defined either
+  task automatic bounded_write(input logic [31:0] addr, input logic [31:0] data);
+    int waited;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= addr;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'b010;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 32);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!ahb_hreadyout && waited < 32);
+  endtask
+
+  // Each entry is read into TBL_DATA and written back, so the map stays as programmed.
+  task automatic table_commands();
+    int k;
+    k = 0;
+    while (table_commands_running) begin
+      bounded_write(REG_TBL_CMD + 32'((k % PORTS) * PORT_STRIDE), {22'b0, TBL_READ, 1'b0, 7'(k % 8)});
+      bounded_write(REG_TBL_CMD + 32'((k % PORTS) * PORT_STRIDE), {22'b0, TBL_WRITE, 1'b0, 7'(k % 8)});
+      k++;
+    end
+    table_commands_done = 1;
+  endtask
+
+  task automatic scan_pulse_in_traffic();
+    program_all(MAP_SPREAD);
+    settle_remote(2);
+    random_traffic_settings();
+    offer_gap_percent = 0;
+    slow_percent = 0;
+    id_range = 64;
+    max_len = 3;
+    generator_depth = 8;
+    all_ready(100);
+    all_generators(GEN_RANDOM);
+    repeat (600) @(posedge clk);
+
+    // a replay from every channel's NAK runs through the pulse
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.forced_nak[c].push_back(cycle + 2);
+    end
+    table_commands_running = 1;
+    table_commands_done = 0;
+    fork
+      table_commands();
+    join_none
+    repeat (14) @(posedge clk);
+    scan_quiet = 1;
+    u_remote.deaf = 1;
+    scan_en <= 1'b1;
+    table_commands_running = 0;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        scan_en <= 1'b0;
+      end
+    join_none
+
+    // The reset reaches the logic four edges after rst_n falls, well inside the pulse, because
+    // macro data lost under scan_en would otherwise trip the tracker's own checks.
+    assert_reset(24);
+    while (!table_commands_done) begin
+      @(posedge clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      arvalid[p] = 1'b0;
+      awvalid[p] = 1'b0;
+      wvalid[p] = 1'b0;
+      rready[p] = 1'b0;
+      bready[p] = 1'b0;
+    end
+    scan_quiet = 0;
+    u_remote.deaf = 0;
+    random_traffic_settings();
+
+    release_reset(10, 0);
+    learn_windows();
+    wait_link_up();
+    program_all(MAP_SPREAD);
+    all_ready(80);
+    all_generators(GEN_RANDOM);
+    repeat (800) @(posedge clk);
+    drain(4000, "traffic after a scan pulse and a reset");
+    check_remote_drained("scan pulse");
+    reg_expect(REG_LINK_STATUS, 32'h55, "link status after a scan pulse and a reset");
   endtask
 
   task automatic test_start();
