@@ -54,9 +54,13 @@ module d2da_req_xbar
   function automatic logic [3:0] arbitrate(input logic [3:0] candidates, input logic [1:0] first);
     logic [3:0] picked;
     logic [3:0] ahead;
+    logic [1:0] place [NUM_PORTS];    // turns after first, modulo 4
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      place[q] = q[1:0] - first;
+    end
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
-        ahead[q] = (2'(q - int'(first)) < 2'(p - int'(first)));
+        ahead[q] = place[q] < place[p];
       end
       picked[p] = candidates[p] & ~|(candidates & ahead);
     end

@@ -23,9 +23,13 @@ module d2da_rsp_xbar
   function automatic logic [3:0] arbitrate(input logic [3:0] candidates, input logic [1:0] first);
     logic [3:0] picked;
     logic [3:0] ahead;
+    logic [1:0] place [NUM_CHANNELS];    // turns after first, modulo 4
+    for (int d = 0; d < NUM_CHANNELS; d++) begin
+      place[d] = d[1:0] - first;
+    end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int d = 0; d < NUM_CHANNELS; d++) begin
-        ahead[d] = (2'(d - int'(first)) < 2'(c - int'(first)));
+        ahead[d] = place[d] < place[c];
       end
       picked[c] = candidates[c] & ~|(candidates & ahead);
     end
