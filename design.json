@@ -57,7 +57,7 @@
       "+test=reset",
       "+test=start",
       "+test=windows",
-      "+test=backlog"
+      "+test=backlog +order"
     ]
   },
   "spec": "doc/plan.rst",

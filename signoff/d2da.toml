@@ -69,3 +69,10 @@ reason = "the AHB-Lite slave decodes every transfer alike: burst type, protectio
 [frozen]
 start = "$layout/d2da_route.def"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+# SCAN ENABLE AT THE MACROS
+# The check binds into the macro models, which the design's own bench may not reach.
+[[extra_bench]]
+top = "d2da_tb"
+files = ["tb/d2da_ref_pkg.sv", "tb/d2da_remote.sv", "tb/d2da_tb.sv", "tb/d2da_scan_watch.sv"]
+plusargs = ["+test=reset"]
