@@ -2876,41 +2876,51 @@ module d2da_tb;
     drain(8000, $sformatf("tags round %0d", round));
   endtask
 
-  // With the port's R output stalled, bursts pile up in the receive banks. Once the port takes R
-  // again, the banks hand on one beat a cycle, so the beats leave on consecutive cycles.
-  task automatic backlog_drain(input int p, input int lengths [$], input string what);
+  // With R stalled at every port, the same bursts pile up in the receive banks of every channel,
+  // each port reading from its own. Once the ports take R again, the banks of each channel hand on
+  // one beat a cycle, so every port sees its beats on consecutive cycles.
+  task automatic backlog_drain(input int lengths [$], input string what);
     int serial;
     int beats;
     int gaps;
     hold_all(1);
-    ready_percent[p] = 0;
-    beats = 0;
-    foreach (lengths[i]) begin
-      serial = issue(p, 0, 8'(i % 16), held_address(i % 8), lengths[i] - 1);
-      beats += lengths[i];
-    end
-    wait_responses_ready(4'(1 << p), lengths.size(), what);
-    hold_all(0);
-    while (u_remote.read_jobs[p].size() != 0 || u_remote.burst_active[p]) begin
-      @(posedge clk);
-    end
-    repeat (60) @(posedge clk);
-    r_beat_cycle[p].delete();
-    order_logging = 1;
-    ready_percent[p] = 100;
-    drain(2000, what);
-    order_logging = 0;
-    gaps = 0;
-    for (int i = 1; i < r_beat_cycle[p].size(); i++) begin
-      if (r_beat_cycle[p][i] != r_beat_cycle[p][i - 1] + 1) begin
-        gaps++;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = 0;
+      foreach (lengths[i]) begin
+        serial = issue(p, 0, 8'(i % 16), held_address(i % 8), lengths[i] - 1);
       end
     end
-    $display("%s: %0d beats in %0d cycles", what, r_beat_cycle[p].size(),
-             r_beat_cycle[p].size() > 0 ? r_beat_cycle[p][$] - r_beat_cycle[p][0] + 1 : 0);
-    if (r_beat_cycle[p].size() != beats || gaps != 0) begin
-      fail($sformatf("%s: %0d of %0d beats left the receive banks, with %0d gaps", what, r_beat_cycle[p].size(),
-                     beats, gaps));
+    beats = lengths.sum();
+    wait_responses_ready(4'hF, lengths.size(), what);
+    hold_all(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (u_remote.read_jobs[c].size() != 0 || u_remote.burst_active[c]) begin
+        @(posedge clk);
+      end
+    end
+    repeat (60) @(posedge clk);
+
+    for (int p = 0; p < PORTS; p++) begin
+      r_beat_cycle[p].delete();
+    end
+    order_logging = 1;
+    all_ready(100);
+    drain(2000, what);
+    order_logging = 0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      gaps = 0;
+      for (int i = 1; i < r_beat_cycle[p].size(); i++) begin
+        if (r_beat_cycle[p][i] != r_beat_cycle[p][i - 1] + 1) begin
+          gaps++;
+        end
+      end
+      $display("%s: channel %0d: %0d beats in %0d cycles", what, p, r_beat_cycle[p].size(),
+               r_beat_cycle[p].size() > 0 ? r_beat_cycle[p][$] - r_beat_cycle[p][0] + 1 : 0);
+      if (r_beat_cycle[p].size() != beats || gaps != 0) begin
+        fail($sformatf("%s: channel %0d: %0d of %0d beats left the receive banks for port %0d, with %0d gaps", what,
+                       p, r_beat_cycle[p].size(), beats, p, gaps));
+      end
     end
   endtask
 
@@ -2931,12 +2941,12 @@ module d2da_tb;
     for (int i = 0; i < 48; i++) begin
       pattern.push_back(i % 4 == 3 ? 2 : 1);
     end
-    backlog_drain(0, pattern, "backlog of three single beats and a pair");
+    backlog_drain(pattern, "backlog of three single beats and a pair");
     pattern.delete();
     for (int i = 0; i < 40; i++) begin
       pattern.push_back(1 + int'(mix64(longint'(i) + 64'h51) % 3));
     end
-    backlog_drain(2, pattern, "backlog of bursts of one to three beats");
+    backlog_drain(pattern, "backlog of bursts of one to three beats");
     check_remote_drained("backlog");
     check_clean_link("backlog");
 
