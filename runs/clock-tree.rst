@@ -149,3 +149,11 @@ skew check of sign-off. The PHY input registers at the south edge are the latest
 final-2 the latest of them (``g_channel[1].u_rx.input_data[144]``) is clocked 41 ps after the mean
 of all registers, while sign-off holds registers on port paths to 5% of the period (44 ps) or 30 ps
 of the mean.
+
+Run final-6 (commit 9d13352, rebuilt unchanged at 2f6ec27) keeps the same tree settings. At SS on
+extracted wires the registers' clock pins arrive between 268.9 and 338.1 ps and the macros' between
+258.9 and 297.9 ps, so insertion is 338.1 ps and skew 79.2 ps (``make clock-report``). The macro
+clocks stay early, inside the register spread, and the fakeram hold of 50 ps is met by hold cells:
+22,634 inserted at the tree stage (2,196 of the 3,780 macro inputs are driven by one) and 27,428 on
+global routes, most of them on scan inputs. The final netlist holds 48,282 hold cells of 197,947.
+Hold at FF is +6.1 ps.

@@ -24,3 +24,7 @@ synth-3,2026-12-21,9d13352,synthesis,,,,,,43728,request crossbar grant only sele
 place-7,2026-12-21,9d13352,detailed placement,-4.5,-4.5,,,,26360,worst path port 0 strobe to window compare; request-crossbar.rst
 final-6,2026-12-21,9d13352,final,-3.7,-4.9,6.1,2,0,30427,hold at FF +6.1 ps; 2 global-route edges over the adjusted capacity by 2 tracks with free tracks; insertion 338.1 ps and skew 79.2 ps; SLVT 6.1%; request-crossbar.rst
 eco-1,2026-12-21,75b7754,ECO,0.0,0.0,6.1,,0,30427,6 threshold swaps on the routed database; setup +10.2 ps at SS; request-crossbar.rst
+synth-4,2026-12-21,8a1f46d,synthesis,,,,,,43551,crossbar turns compared unsigned; 131512 cells (41445 flops); crossbar-order.rst
+place-8,2026-12-21,8c2de9b,detailed placement,0.0,0.0,,,,26349,setup met at placement; crossbar-order.rst
+final-7,2026-12-21,8c2de9b,detailed route,0.0,0.0,7.7,4,3,30276,setup +7.1 ps at SS before the ECO; 4 global-route edges over the adjusted capacity with free tracks; 3 router violations at one M4 spot; crossbar-order.rst
+eco-2,2026-12-21,2d9e97f,final,0.0,0.0,7.7,,0,30276,8 threshold swaps and 2 nets routed again; setup +11.3 ps at SS; insertion 323.9 ps and skew 64.0 ps; SLVT 6.9% of 195891 cells; crossbar-order.rst
