@@ -152,3 +152,48 @@ Not checked
 - Setup repair rebuilt some cones of logic and one reset gate in front of ``axi3_rready``, so the
   routed netlist needs its own equivalence check.
 - About 2,000 outputs have no slew limit in the constraints, and the slowest reaches 301 ps.
+
+Global route trials on the crossbar-order placement
+---------------------------------------------------
+
+The routed database of commit 2d9e97f (runs final-7 and eco-2) was rebuilt from a clean checkout and
+gave the same figures. Its first global route left M2 and M3 one track over the adjusted capacity on
+one gcell edge each; after the repair on the global routes, the incremental route left four edges one
+track over, each with free tracks. The tightest spots lie at the pin edges of macros beside the south
+channel: the lower left corner of ``g_channel[1].u_tracker`` (x = 205 um, y = 26 um) and the lower
+right corner of the receive macro at x = 214 um (x = 247 um, y = 19 um).
+
+The route stage alone was run again on the same tree database with lower M2 and M3 adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2
+     - M3
+     - first route
+     - after repair
+     - router violations
+   * - 0.3
+     - 0.1
+     - 2 edges, 1 track each (M2, M3)
+     - 4 edges, 4 tracks
+     - 3, cleared by the ECO stage
+   * - 0.25
+     - 0.05
+     - 1 edge, 1 track
+     - 2 edges, 3 tracks
+     - 0
+   * - 0.2
+     - 0
+     - 1 edge, 1 track (M2)
+     - 2 edges, 3 tracks
+     - 0
+
+Lower adjustments leave the same spots: the overflow is pin access on M2 at those macro corners, not
+the M2 and M3 budget over the core. The first spot is a pocket: the tracker (8.93 um wide) stands
+flush right on the wider replay header (14.63 um), 0.48 um above it, so that the tracker's lowest
+pins face a notch over the header's top. The second is the mouth of the channel between the replay
+payload and the header, where it meets the south band. Putting the tracker's pin edge in line with
+the header's would leave a 5.7 um gap to the next slice, which the floorplan's rule on short row
+pieces forbids; that change was not run. The adjustments stay at 0.3 and 0.1, the layout that the
+whole sign-off run judges stays as it was, and the overflow stays open.

@@ -28,3 +28,6 @@ synth-4,2026-12-21,8a1f46d,synthesis,,,,,,43551,crossbar turns compared unsigned
 place-8,2026-12-21,8c2de9b,detailed placement,0.0,0.0,,,,26349,setup met at placement; crossbar-order.rst
 final-7,2026-12-21,8c2de9b,detailed route,0.0,0.0,7.7,4,3,30276,setup +7.1 ps at SS before the ECO; 4 global-route edges over the adjusted capacity with free tracks; 3 router violations at one M4 spot; crossbar-order.rst
 eco-2,2026-12-21,2d9e97f,final,0.0,0.0,7.7,,0,30276,8 threshold swaps and 2 nets routed again; setup +11.3 ps at SS; insertion 323.9 ps and skew 64.0 ps; SLVT 6.9% of 195891 cells; crossbar-order.rst
+final-8,2026-12-21,4a4b788,final,0.0,0.0,7.7,4,0,30276,clean-checkout rebuild by make signoff; same figures as final-7 and eco-2; routing.rst
+route-3,2026-12-21,4a4b788,detailed route,0.0,0.0,15.3,2,0,,M2 0.25 and M3 0.05 on the final-8 tree; slack and hold from the repaired global route (+10.5 ps SS); same overflow spots at macro pin corners; routing.rst
+route-4,2026-12-21,4a4b788,detailed route,0.0,0.0,15.9,2,0,,M2 0.2 and M3 0 on the final-8 tree; slack and hold from the repaired global route (+10.8 ps SS); same overflow spots; adjustments kept at 0.3 and 0.1; routing.rst
