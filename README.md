@@ -56,9 +56,12 @@ The test command, which CI runs, is
 It runs the sign-off command's function checks (lock, design, bench, coverage and mutants), synthesis, the
 layout flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist to the
 RTL, the scan shift and four-state reset simulations, and the early sign-off run on the placed design. It takes
-about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other runs). `make signoff` builds the routed block, the GDS and the hand-off views, runs the own
-checks on the final netlist and then the whole sign-off; `make handoff` alone writes the views for integration. `make signoff` runs the whole sign-off. `make model` runs the link
-protocol models (outside CI).
+about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other runs).
+
+`make signoff` rebuilds the block from a clean checkout: synthesis, the layout flow to the routed database and
+its ECO stage, the GDS, the hand-off views and the clock and threshold-voltage reports; it then runs the scan
+shift and reset simulations on the final netlist and the whole sign-off in both modes. `make handoff` alone
+writes the views for integration, and `make model` runs the link protocol models (outside CI).
 
 The project needs the tools installed on the machine: the sign-off command `signoff`, Verilator, Yosys,
 OpenROAD, KLayout, rumur (for `make model`), and the synthesis, layout, simulation and equivalence tools listed
