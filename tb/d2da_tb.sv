@@ -2120,8 +2120,13 @@ module d2da_tb;
     logic [63:0] entry;
 
     start_links(4);
-    reg_expect(window_register(0, 0, 8), 32'h0, "window control after reset");
-    reg_expect(window_register(3, num_windows - 1, 0), 32'h0, "window base after reset");
+
+    // Window bases are not reset, so only the controls are read back.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < num_windows; w++) begin
+        reg_expect(window_register(p, w, 8), 32'h0, "window control after reset");
+      end
+    end
     check_entry(1, 5);
     reg_expect(32'h0000_0800, 32'h0, "unmapped register");
     reg_write(32'h0000_0800, 32'hFFFF_FFFF);
