@@ -137,7 +137,7 @@ module d2da_remote
   monitor_t       monitors [int];
 
   // DELAY LINES
-  logic [300:0]   inbound [CHANNELS][$];
+  logic [301:0]   inbound [CHANNELS][$];     // bit 301: sent while deaf
   logic [300:0]   outbound [CHANNELS][$];
 
   function automatic logic [255:0] memory_word(input logic [42:0] word);
@@ -297,9 +297,6 @@ module d2da_remote
     header_t      header;
     bit           corrupt;
     word = word_in;
-    if (deaf) begin
-      return;
-    end
     if (!valid) begin
       if (state[c] == STATE_UP && adapter_talking[c] && !fatal_expected) begin
         fail($sformatf("channel %0d: phy_tx valid low while the link is up", c));
@@ -854,18 +851,20 @@ module d2da_remote
   endfunction
 
   // CYCLE
-  // The delay lines stand for the wire and keep shifting while the remote is in reset.
+  // The delay lines stand for the wire and keep shifting while the remote is in reset. Deafness
+  // is marked on each flit as it is sent, because flits sent while deaf may still be on the
+  // wire when deaf falls.
   always @(posedge clk) begin
     if (reset) begin
       clear_state();
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      logic [300:0] sample;
+      logic [301:0] sample;
       logic [300:0] out;
-      inbound[c].push_back({from_adapter_valid[c], from_adapter_data[c]});
+      inbound[c].push_back({deaf, from_adapter_valid[c], from_adapter_data[c]});
       while (inbound[c].size() > link_delay) begin
         sample = inbound[c].pop_front();
-        if (!reset) begin
+        if (!reset && !sample[301]) begin
           receive(c, sample[300], sample[299:0]);
         end
       end

@@ -2492,9 +2492,11 @@ module d2da_tb;
       end
     join_none
 
-    // The reset reaches the logic four edges after rst_n falls, well inside the pulse, because
-    // macro data lost under scan_en would otherwise trip the tracker's own checks.
-    assert_reset(24);
+    // The reset reaches the RTL's logic four edges after rst_n falls, well inside the pulse,
+    // because macro data lost under scan_en would otherwise trip the tracker's own checks. The
+    // scan flops of a scanned netlist shift instead of taking their synchronous reset, so there
+    // the reset acts only after the pulse, and it is held 16 cycles past it.
+    assert_reset(32);
     while (!table_commands_done) begin
       @(posedge clk);
     end
@@ -2505,11 +2507,11 @@ module d2da_tb;
       rready[p] = 1'b0;
       bready[p] = 1'b0;
     end
-    scan_quiet = 0;
-    u_remote.deaf = 0;
     random_traffic_settings();
 
     release_reset(10, 0);
+    scan_quiet = 0;
+    u_remote.deaf = 0;
     learn_windows();
     wait_link_up();
     program_all(MAP_SPREAD);
