@@ -2523,6 +2523,66 @@ module d2da_tb;
     reg_expect(REG_LINK_STATUS, 32'h55, "link status after a scan pulse and a reset");
   endtask
 
+  // TABLE WRITES UNDER SCAN_EN
+  // One pulse carries a TBL_CMD write on every port while the AXI ports are idle and the remote
+  // is deaf, and both adapters are reset before it ends. No macro may be written while scan_en
+  // is 1, and a reset leaves the macro contents alone, so each entry must still hold its old
+  // value. A table read under scan_en is not checked, because on a scanned netlist TBL_DATA
+  // shifts with every other flop and is not reset, so what it read cannot be seen from outside.
+  task automatic table_writes_under_scan(input int indices [PORTS], input int delay);
+    logic [63:0] old_entries [PORTS];
+    logic [63:0] fresh_entries [PORTS];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] command;
+
+    for (int p = 0; p < PORTS; p++) begin
+      old_entries[p] = entries[p][indices[p]];
+      fresh_entries[p] = ~old_entries[p];
+      reg_write(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), fresh_entries[p][31:0]);
+      reg_write(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), fresh_entries[p][63:32]);
+    end
+    scan_quiet = 1;
+    u_remote.deaf = 1;
+    scan_en <= 1'b1;
+    repeat (2) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      bounded_write(REG_TBL_CMD + 32'(p * PORT_STRIDE), {22'b0, TBL_WRITE, 1'b0, 7'(indices[p])});
+    end
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        scan_en <= 1'b0;
+      end
+    join_none
+    assert_reset(20);
+    release_reset(delay, 0);
+    scan_quiet = 0;
+    u_remote.deaf = 0;
+    learn_windows();
+    wait_link_up();
+
+    // read back, then the same write with scan_en low
+    for (int p = 0; p < PORTS; p++) begin
+      table_command(p, indices[p], TBL_READ);
+      reg_read(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), low);
+      reg_read(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), high);
+      reg_read(REG_TBL_CMD + 32'(p * PORT_STRIDE), command);
+      if (command[31] || command[6:0] != 7'(indices[p]) || command[9:8] != TBL_READ) begin
+        fail($sformatf("port %0d entry %0d: TBL_CMD reads %h after a reset, expected a read with the valid bit clear",
+                       p, indices[p], command));
+      end
+      if ({high, low} == fresh_entries[p]) begin
+        fail($sformatf("port %0d entry %0d: the table write under scan_en reached the macro", p, indices[p]));
+      end else if ({high, low} != old_entries[p]) begin
+        fail($sformatf("port %0d entry %0d: reads %h after a scan pulse and a reset, written %h", p, indices[p],
+                       {high, low}, old_entries[p]));
+      end
+      set_entry(p, indices[p], fresh_entries[p]);
+      check_entry(p, indices[p]);
+    end
+  endtask
+
   task automatic test_start();
     logic [31:0] status;
     longint      released;
@@ -2617,15 +2677,12 @@ module d2da_tb;
     logic [47:0] base;
     logic [47:0] canonical;
     logic [47:0] segment_address;
-    logic [63:0] fresh_entry;
-    logic [31:0] low;
-    logic [31:0] high;
     int          size_code;
     int          segment_size;
     int          segment;
     int          serial;
     int          id;
-    int          index;
+    int          indices [PORTS];
 
     start_links(5);
     settle_remote(2);
@@ -2684,42 +2741,14 @@ module d2da_tb;
     end
     drain(6000, "window size sweep");
 
-    // Table commands while scan_en is high must not reach the macro. A read then cannot return
-    // the addressed entry, and a write leaves it as it was. The valid bit is in flops and already
-    // set, so the entry keeps translating to its old value.
+    // table writes under scan_en, on window 1's canonical entries
     repeat (64) @(posedge clk);
     for (int p = 0; p < PORTS; p++) begin
-      canonical = sweep_canonical(p, 0);
-      check_entry(p, int'((canonical >> (SWEEP_SIZES[0] - segment_bits())) & ((48'd1 << segment_bits()) - 48'd1)));
       canonical = sweep_canonical(p, 1);
-      index = (128 / num_windows) + int'((canonical >> (SWEEP_SIZES[1] - segment_bits())) &
-                                         ((48'd1 << segment_bits()) - 48'd1));
-      scan_en <= 1'b1;
-      repeat (2) @(posedge clk);
-      table_command(p, index, TBL_READ);
-      repeat (2) @(posedge clk);
-      scan_en <= 1'b0;
-      repeat (2) @(posedge clk);
-      reg_read(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), low);
-      reg_read(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), high);
-      if ({high, low} == entries[p][index]) begin
-        fail($sformatf("port %0d entry %0d: a table read while scan_en was high returned the entry", p, index));
-      end
-
-      fresh_entry = make_entry(remote_base(p, 3), (p + 2) % 4, 5, 1);
-      reg_write(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), fresh_entry[31:0]);
-      reg_write(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), fresh_entry[63:32]);
-      scan_en <= 1'b1;
-      repeat (2) @(posedge clk);
-      table_command(p, index, TBL_WRITE);
-      repeat (2) @(posedge clk);
-      scan_en <= 1'b0;
-      repeat (2) @(posedge clk);
-      check_entry(p, index);
-      serial = issue(p, 0, 7, canonical, 0);
-      drain(2000, "read after a table write under scan_en");
-      repeat (64) @(posedge clk);
+      indices[p] = (128 / num_windows) + int'((canonical >> (SWEEP_SIZES[1] - segment_bits())) &
+                                               ((48'd1 << segment_bits()) - 48'd1));
     end
+    table_writes_under_scan(indices, 5);
     check_remote_drained("windows");
     check_clean_link("windows");
   endtask
