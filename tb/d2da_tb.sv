@@ -2413,6 +2413,11 @@ module d2da_tb;
 
     // scan pulse in mid-traffic, then a reset of both
     scan_pulse_in_traffic();
+
+    // Table writes under scan_en as in the windows run. The pulse in traffic meets no table
+    // access, because its replay holds the ports' lookups, so only this pulse shows the macro
+    // watch the table enables held off.
+    table_writes_under_scan('{3, 3, 3, 3}, 10);
   endtask
 
   // SCAN PULSE IN TRAFFIC
