@@ -44,8 +44,8 @@ set supply_net VDD
 set ground_net VSS
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
+set m5_strap {width 0.216 spacing 0.072 pitch 2.7 offset 1.35}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set m7_strap {width 0.544 spacing 0.128 pitch 21.6 offset 10.8}
 set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set m9_strap {width 1.6 spacing 1.0 pitch 43.2 offset 10.8}
