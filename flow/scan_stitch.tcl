@@ -176,11 +176,12 @@ foreach iterm [$scan_enable getITerms] {
   lappend loads [list $iterm $x $y]
 }
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+while {[llength $loads] > $fanout} {
   set master [$db findMaster [expr {$level == 0 ? $scan_enable_leaf : $scan_enable_trunk}]]
   set drivers {}
   set count 0
-  set groups [expr {([llength $loads] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+  set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
   foreach group [split_group $loads $groups] {
     set name "scan_enable_${level}_$count"
     set net [odb::dbNet_create $block $name]
@@ -205,5 +206,6 @@ while {[llength $loads] > $scan_enable_fanout} {
   }
   puts "scan enable tree: level $level, $count buffers"
   set loads $drivers
+  set fanout $scan_enable_trunk_fanout
   incr level
 }

@@ -58,6 +58,7 @@ set scan_flop_pattern {^SDFH}
 set async_inputs {rst_n}
 set scan_enable_port scan_en
 set scan_enable_fanout 24            ;# loads per leaf buffer of the scan enable tree
+set scan_enable_trunk_fanout 8       ;# at 24, trunk inputs reached 369 ps at SS
 set scan_enable_leaf BUFx4_ASAP7_75t_L
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
 set scan_out_buffer BUFx4_ASAP7_75t_L
