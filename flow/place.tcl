@@ -6,6 +6,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# INPUT BUFFERS
+# Every switching input meets one buffer before any logic, so that the load seen
+# from outside is one known pin.
+buffer_ports -inputs -buffer_cell $input_buffer
+
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design

@@ -56,6 +56,7 @@ set place_density 0.62
 set scan_chains 16
 set scan_flop_pattern {^SDFH}
 set async_inputs {rst_n}
+set input_buffer BUFx2_ASAP7_75t_L
 set scan_enable_port scan_en
 set scan_enable_fanout 24            ;# loads per leaf buffer of the scan enable tree
 set scan_enable_trunk_fanout 8       ;# at 24, trunk inputs reached 369 ps at SS
