@@ -29,6 +29,8 @@ unset_dont_use $hold_delay_cells
 # keeps a wider margin than the tree stage.
 repair_timing -hold -hold_margin [expr {$hold_margin + 6}] -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
+# Delay cells from the hold repair can drive a long net past the slew limit.
+repair_design
 hold_clock_tree 0
 detailed_placement
 global_route -end_incremental
