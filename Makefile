@@ -26,7 +26,9 @@ early: place
 ci: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
-# The whole sign-off, then the project's own checks that it does not make.
+# The project's own checks on the final netlist, then the whole sign-off.
+# The equivalence of the final netlist to the RTL stands in for sign-off's rtl check (see signoff/pending).
 signoff: final gds handoff clock-report vt-share
 	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
