@@ -31,3 +31,12 @@ eco-2,2026-12-21,2d9e97f,final,0.0,0.0,7.7,,0,30276,8 threshold swaps and 2 nets
 final-8,2026-12-21,4a4b788,final,0.0,0.0,7.7,4,0,30276,clean-checkout rebuild by make signoff; same figures as final-7 and eco-2; routing.rst
 route-3,2026-12-21,4a4b788,detailed route,0.0,0.0,15.3,2,0,,M2 0.25 and M3 0.05 on the final-8 tree; slack and hold from the repaired global route (+10.5 ps SS); same overflow spots at macro pin corners; routing.rst
 route-4,2026-12-21,4a4b788,detailed route,0.0,0.0,15.9,2,0,,M2 0.2 and M3 0 on the final-8 tree; slack and hold from the repaired global route (+10.8 ps SS); same overflow spots; adjustments kept at 0.3 and 0.1; routing.rst
+pg-1,2026-12-21,cf35286,power grid,,,,,,,macro grid M5 straps; the replay headers were cut off from the grid; power-grid.rst
+pg-2,2026-12-21,cf35286,detailed route,0.0,0.0,16.0,12,0,,M5 0.312 um every 5.4 and M6 every 5.4; slack and hold from the repaired global route; drop 3.15% VDD in the placement estimate; power-grid.rst
+pg-3,2026-12-21,cf35286,detailed route,,,,5,0,,macro grid M5 straps and M6 every 5.4; drop 6.45% VDD and 14.66% VSS; power-grid.rst
+pg-4,2026-12-21,cf35286,detailed route,,,,2,0,,M6 every 5.4 and M7 every 10.8; drop 4.19% VDD; power-grid.rst
+pg-5,2026-12-21,cf35286,detailed route,,,,8,0,,M5 0.312 um and M6 every 5.4 and M7 every 10.8; drop 3.07% VDD; power-grid.rst
+pg-6,2026-12-21,cf35286,detailed route,,,,16,0,,M5 0.408 um and M6 every 5.4; drop 3.06% VDD; power-grid.rst
+pg-7,2026-12-21,cf35286,detailed route,,,,78,0,,M5 0.504 um and M6 every 5.4; drop 3.19% VSS; power-grid.rst
+pg-8,2026-12-21,cf35286,detailed route,0.0,0.0,15.6,13,0,,M5 0.216 um every 2.7 and M6 every 5.4; slack and hold from the repaired global route; drop 2.40% VDD and 2.34% VSS; power-grid.rst
+final-9,2026-12-21,8f86572,final,0.0,0.0,7.8,1,0,30300,grid of pg-8; buffers on 3110 inputs; scan enable trunk fanout 8; slew repair after hold repair; setup +10.9 ps at SS; no ECO needed; power-grid.rst
