@@ -2414,10 +2414,10 @@ module d2da_tb;
     // scan pulse in mid-traffic, then a reset of both
     scan_pulse_in_traffic();
 
-    // Table writes under scan_en as in the windows run. The pulse in traffic meets no table
-    // access, because its replay holds the ports' lookups, so only this pulse shows the macro
+    // Table commands under scan_en as in the windows run. The pulse in traffic meets no table
+    // access, because its replay holds the ports' lookups, so only these pulses show the macro
     // watch the table enables held off.
-    table_writes_under_scan('{3, 3, 3, 3}, 10);
+    table_commands_under_scan('{3, 3, 3, 3}, 10);
   endtask
 
   // SCAN PULSE IN TRAFFIC
@@ -2528,18 +2528,27 @@ module d2da_tb;
     reg_expect(REG_LINK_STATUS, 32'h55, "link status after a scan pulse and a reset");
   endtask
 
-  // TABLE WRITES UNDER SCAN_EN
+  // TABLE COMMANDS UNDER SCAN_EN
+  // A netlist with scan chains shows their contents on scan_out during a pulse.
+  bit scan_chains_seen = 0;
+
+  always @(posedge clk) begin
+    if (pin_scan_en && scan_out != '0) begin
+      scan_chains_seen = 1;
+    end
+  end
+
   // One pulse carries a TBL_CMD write on every port while the AXI ports are idle and the remote
   // is deaf, and both adapters are reset before it ends. No macro may be written while scan_en
   // is 1, and a reset leaves the macro contents alone, so each entry must still hold its old
-  // value. A table read under scan_en is not checked, because on a scanned netlist TBL_DATA
-  // shifts with every other flop and is not reset, so what it read cannot be seen from outside.
-  task automatic table_writes_under_scan(input int indices [PORTS], input int delay);
+  // value.
+  task automatic table_commands_under_scan(input int indices [PORTS], input int delay);
     logic [63:0] old_entries [PORTS];
     logic [63:0] fresh_entries [PORTS];
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] command;
+    int          other;
 
     for (int p = 0; p < PORTS; p++) begin
       old_entries[p] = entries[p][indices[p]];
@@ -2585,6 +2594,31 @@ module d2da_tb;
       end
       set_entry(p, indices[p], fresh_entries[p]);
       check_entry(p, indices[p]);
+    end
+
+    // A table read under scan_en is judged only where scan_out stayed low through the pulse, on
+    // a netlist without scan chains, in which scan_en reaches the macro enables alone. On a
+    // scanned netlist TBL_DATA shifts with every other flop and is not reset, so what the read
+    // left there cannot be seen from outside. A read of the neighbouring entry first leaves the
+    // macro output unlike the entry under test.
+    if (!scan_chains_seen) begin
+      for (int p = 0; p < PORTS; p++) begin
+        other = indices[p] ^ 1;
+        set_entry(p, other, old_entries[p]);
+        check_entry(p, other);
+        scan_en <= 1'b1;
+        repeat (2) @(posedge clk);
+        table_command(p, indices[p], TBL_READ);
+        repeat (2) @(posedge clk);
+        scan_en <= 1'b0;
+        repeat (2) @(posedge clk);
+        reg_read(REG_TBL_DATA_LO + 32'(p * PORT_STRIDE), low);
+        reg_read(REG_TBL_DATA_HI + 32'(p * PORT_STRIDE), high);
+        if ({high, low} == fresh_entries[p]) begin
+          fail($sformatf("port %0d entry %0d: a table read while scan_en was high returned the entry", p,
+                         indices[p]));
+        end
+      end
     end
   endtask
 
@@ -2746,14 +2780,14 @@ module d2da_tb;
     end
     drain(6000, "window size sweep");
 
-    // table writes under scan_en, on window 1's canonical entries
+    // table commands under scan_en, on window 1's canonical entries
     repeat (64) @(posedge clk);
     for (int p = 0; p < PORTS; p++) begin
       canonical = sweep_canonical(p, 1);
       indices[p] = (128 / num_windows) + int'((canonical >> (SWEEP_SIZES[1] - segment_bits())) &
                                                ((48'd1 << segment_bits()) - 48'd1));
     end
-    table_writes_under_scan(indices, 5);
+    table_commands_under_scan(indices, 5);
     check_remote_drained("windows");
     check_clean_link("windows");
   endtask
