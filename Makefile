@@ -26,9 +26,18 @@ early: place
 ci: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
-# The project's own checks on the final netlist, then the whole sign-off.
-# The equivalence of the final netlist to the RTL stands in for sign-off's rtl check (see signoff/pending).
-signoff: final gds handoff clock-report vt-share
-	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+# The project's own checks on the final build, then the whole sign-off. A failing
+# own check does not stop the sign-off run; the target fails at the end instead.
+# The equivalence of the final netlist to the RTL stands in for sign-off's rtl check
+# (see signoff/pending).
+OWN_CHECKS = clock-report vt-share \
+  'scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v' \
+  'equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final'
+
+signoff: final gds handoff
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed [$$check]"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed [signoff]"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
