@@ -157,3 +157,21 @@ clocks stay early, inside the register spread, and the fakeram hold of 50 ps is 
 22,634 inserted at the tree stage (2,196 of the 3,780 macro inputs are driven by one) and 27,428 on
 global routes, most of them on scan inputs. The final netlist holds 48,282 hold cells of 197,947.
 Hold at FF is +6.1 ps.
+
+Run final-9 (commit 8f86572) keeps the tree settings on the new grid, input buffers and scan enable
+tree, and misses both limits by a little: insertion 351.1 ps and skew 86.2 ps at SS on extracted
+wires. The 99th percentile of the registers is 326.5 ps; the latest pin is an outlier:
+
+.. code-block:: text
+
+   9   44.2  128.8   59.3 1133.2 ^ clkbuf_leaf_429_clk/Y (BUFx4_ASAP7_75t_SL)
+   9    9.1   36.2   55.7 1188.9 ^ clkbuf_leaf_875_clk/Y (BUFx4_ASAP7_75t_SL)
+                36.3    1.1 1190.0 ^ u_rsp_xbar.b_skid_valid[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree builder had put a BUFx4 on a net of 44 fF, whose 129 ps of slew cost the branch about 25 ps.
+Run clk-1 rebuilt the same commit with BUFx4 left out of the tree's buffer list: insertion 319.3 ps and
+skew 65.1 ps, both met, with setup +41.1 ps at SS and hold +14.4 ps at SS and +4.4 ps at FF by the
+flow's timing, routing clean and one global-route edge two tracks over. Its tree stage inserted 20,753
+hold cells (2,202 of the 3,780 macro inputs driven by one). The change was not taken into this
+layout, because the whole sign-off run whole-2 judges final-9; it is the first fix for the next
+layout.

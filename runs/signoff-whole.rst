@@ -58,7 +58,15 @@ shift while scan_en is 1, so the state after a scan pulse is undefined; the RTL 
 the RTL runs passed. The reset run listened to the PHY again before the reset had cleared the shifted
 outputs, and the windows run expected AXI and link state to survive two scan pulses. The bench now checks
 the window controls after reset, judges nothing from a pulse to the end of the reset after it, and checks
-the table writes under scan_en by reading the entries back after a reset.
+the table writes under scan_en by reading the entries back after a reset. The table read under scan_en is
+still judged where the netlist has no scan chains (RTL and synthesized netlist), since one mutant (the
+table macro's chip enable left on under scan_en) was caught only there. A gatesim run alone on commit
+6e6eb41 passed 24 of 24 items, and the function checks passed with 27 of 30 and 20 of 20 mutants.
+
+The bench's timeline showed a weakness that no check covers: on a scanned netlist the synchronous reset
+can act only once scan_en has fallen, about four edges later, and in those edges the scrambled state runs.
+The macro wrappers block enables only while scan_en is 1, so a table write to a random entry is possible
+then. None of the four starting states showed one.
 
 ir
 ~~
