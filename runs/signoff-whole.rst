@@ -107,3 +107,61 @@ list matches the registers whose next state depends on the number of windows (th
 default is 16, and the top passes 8); the check's own files were not examined further. We take the failure
 as the check's reading, not the design's, and list it as a tool item in signoff/pending; ``make signoff`` now proves the final netlist equal
 to the RTL before the sign-off run.
+
+Run whole-2: fixed layout
+-------------------------
+
+``make signoff`` rebuilt commit 8f86572 from a clean checkout (run final-9). Its clock report failed
+(runs/clock-tree.rst), which then stopped make before the sign-off run, so the recipe now runs every
+check and fails at the end. The own checks passed otherwise: SLVT share 8.3%, scan shift and reset
+simulations, and the final netlist's equivalence to the RTL. The sign-off run itself started on the same
+build with the testbench of commit 84e087b (the layout's inputs are unchanged) and five cores, after a
+first start with ten cores had been killed by the kernel for want of memory beside other runs.
+
+.. list-table:: Checks judged when this was written
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - lock, size, design, structure, bench, coverage, equiv, grid
+     - pass
+     - 0 to 2,075
+   * - gatesim
+     - pass, 24 of 24 items
+     - 2,525
+   * - lvs, placement, crossings, drc, mutants
+     - pass (mutants 90.0% and 100.0%)
+     - 2,866 to 3,886
+   * - parasitics, slack, corners
+     - pass (slack 36 of 36 items: setup and hold in both modes at SS and FF)
+     - 4,312 to 4,325
+   * - electrical
+     - fail, 12 of 13 items
+     - 4,312
+   * - rtl
+     - fail, 5 of 6 items
+     - 6,452
+   * - antenna, rebuilt
+     - not applicable
+     -
+
+.. code-block:: text
+
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: ahb_hreadyout, ahb_hresp
+
+The slew misses and 485 of the 487 unbuffered ports of whole-1 are gone. The two left are outputs driven
+by gates on the AHB-Lite phase registers; the placement stage buffers inputs only.
+
+The rtl check again named the register block:
+
+.. code-block:: text
+
+   fail registers: 93 of 63069 registers' next states differ from the RTL: u_regs.hrdata[0], ...
+
+The 93 are ``u_regs.hrdata`` (32), ``u_regs.window_enable`` (32) and ``u_regs.read_window`` (29), and
+``make signoff`` had proved the same final netlist equal to the RTL, so the item stays a tool row.
+
+Still running when this record was written, 2 hours after the start: power, ir, frozen, routing, macros,
+clocks, levels, goals, faults and record. The static drop of this grid is therefore not yet a sign-off
+figure; the placement stage estimates 2.40% on VDD and 2.34% on VSS.

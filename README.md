@@ -15,13 +15,43 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 
 ## Status
 
-The block is not signed off. The RTL, testbench, link models, constraints and the layout flow from synthesis to
-a routed database, GDS and hand-off views are in place, and the routed database meets setup and hold at SS and
-FF by the flow's own timing on extracted wires. The whole sign-off run, the placement timing bar and the
-mutation bar are open; `signoff/pending` lists each open item with its figure. The first whole sign-off run had
-passed lock, design, size, structure, bench, coverage, equivalence, placement and LVS on the routed database when
-this was written (runs/signoff-first.rst). Layout figures come from commit
-92c00a8 and bench figures from commit 32f5904, which has the same RTL.
+The block is not signed off. It reaches GDS, and the whole sign-off run of the current layout (whole-2,
+runs/signoff-whole.rst) is recorded with its open items in `signoff/pending`. Layout figures below come
+from commit 8f86572 (run final-9), whose layout later commits leave unchanged; bench and sign-off figures
+come from commit 84e087b.
+
+The whole sign-off run of the current layout, whole-2, had judged these checks when this was written:
+lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, grid, lvs, placement, crossings,
+drc, parasitics, slack and corners passed, with setup and hold met in both modes at SS and FF on extracted
+wires. Two failed: electrical (two AHB-Lite outputs driven by gates with no buffer) and rtl (93 registers of
+the register block, which the equivalence tool proves equal to the RTL, so the item is listed as a tool
+fault). Still running then: power, ir, frozen, routing, macros, clocks, levels, goals, faults and record.
+The first whole run (whole-1) had failed gatesim, ir, electrical and rtl; the bench, the power grid, the
+scan enable tree and the input buffers were fixed for whole-2 (runs/signoff-whole.rst, runs/power-grid.rst).
+
+Open items:
+
+- Sign-off `electrical`: `ahb_hreadyout` and `ahb_hresp` meet logic with no output buffer.
+- Sign-off `rtl`: 93 registers reported different from the RTL; listed as a tool fault, with the
+  equivalence of the final netlist to the RTL (`make signoff`) standing in.
+- Clock insertion 351.1 ps and skew 86.2 ps against 350 and 80, from one BUFx4 leaf; run clk-1 met both
+  without BUFx4 and is the first change for the next layout (runs/clock-tree.rst).
+- Global route: one gcell edge one track over the adjusted capacity, with free tracks; routing is clean.
+- Static IR drop: the placement estimate is 2.40% (VDD) and 2.34% (VSS) against 3%, but sign-off's `ir` had
+  not judged this layout when this was written.
+- Not covered by any check: on a scanned netlist the synchronous reset acts only about four edges after
+  `scan_en` falls, and a table write to a random entry is possible in those edges.
+
+### RTL freeze
+
+The RTL is frozen at commit 8a1f46d, and every RTL change from here on needs a reason from a report, a
+review or a failing test. The synthesized netlist, with every flop counted at the size of its scan twin,
+has 25,224.6 um2 of cells and 21,969.2 um2 of macros (24 SRAMs). At 53% utilization and a 2:1 aspect this
+gives a die of 428.76 x 214.38 um (die_area 91,917.6 um2) and a core of 424.44 x 210.06 um, at 52.93%
+utilization with scan flops. The floorplan (doc/plan.rst, Floorplan) is built on that outline, which the
+layout flow now holds fixed.
+
+### Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -29,23 +59,23 @@ this was written (runs/signoff-first.rst). Layout figures come from commit
 | RX payload flits per cycle, four channels | 4.0 or more | 4.0000 | bench run `workload` |
 | request latency, every port-to-channel pair | 10 cycles or less, all equal | 8 on all 16 pairs | bench run `latency` |
 | replay latency, NAK to first replayed flit | 10 cycles or less | 6 | bench run `replay`; link model |
-| setup slack at placement, SS, 5% OCV, 30 ps uncertainty | -45 ps or better (5% of 889 ps) | -140.5 ps (open, see runs/outline.rst) | run place-6 |
-| setup slack, routed, extracted, SS | no violation | +34.3 ps | run final-5, flow timing |
-| hold slack, routed, extracted, SS and FF | no violation | +14.7 ps and +6.0 ps | run final-5, flow timing |
-| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 328.1 ps | `make clock-report` |
-| clock skew, same pins | 80 ps or less | 66.0 ps | `make clock-report` |
-| SLVT share of cells | 32% or less | 7.8% of 198,517 cells | `make vt-share` |
-| cells in the synthesized netlist | 144,000 or fewer (1.5 x 96,000) | 131,885 (41,413 flops) | `make synth` |
+| setup slack at placement, SS, 5% OCV, 30 ps uncertainty | -45 ps or better (5% of 889 ps) | 0.0 ps WNS | run final-9, placement stage |
+| setup and hold slack, routed, extracted, both modes, SS and FF | no violation | met, 36 of 36 items | sign-off `slack`, run whole-2 |
+| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 351.1 ps (open) | `make clock-report`, run final-9 |
+| clock skew, same pins | 80 ps or less | 86.2 ps (open) | `make clock-report`, run final-9 |
+| SLVT share of cells | 32% or less | 8.3% of 196,979 cells | `make vt-share`, run final-9 |
+| cells in the synthesized netlist | 144,000 or fewer (1.5 x 96,000) | 131,512 (41,445 flops) | `make synth`, run synth-4 |
 | outline | 2:1 rectangle, 53% utilization at the start | 428.76 x 214.38 um die, 52.93% with scan flops | `make check-floorplan` |
-| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; pin list in channel order | `make check-floorplan`, `make handoff` |
-| router DRC | none | 0 violations, 1 global-route edge over by one track | run final-5 |
-| equivalence of the placed netlist to the RTL | proved | proved | `make equiv` |
-| scan chains of the routed netlist | 16, every flop | 16 chains of 2,588 or 2,589 flops, bit-exact, no macro enable during shift | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | see `signoff/pending` | sign-off `mutants` |
-| static IR drop | 3% per rail | not judged yet | whole sign-off run, runs/signoff-first.rst |
-| DRC and LVS | no error beyond a stock block's | LVS passed; DRC not judged yet | whole sign-off run, runs/signoff-first.rst |
-| sign-off timing, both modes, SS and FF | no violation | not judged yet | whole sign-off run, runs/signoff-first.rst |
+| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; pin list in channel order | `make check-floorplan`, `make handoff`, run final-9 |
+| global route overflow | none | 1 gcell edge one track over the adjusted capacity, with free tracks (open) | run final-9, runs/power-grid.rst |
+| router DRC | none | 0 violations, no ECO needed | run final-9 |
+| equivalence to the RTL | proved | placed and final netlists proved | `make equiv`; `make signoff` for the final netlist |
+| scan chains of the routed netlist | 16, every flop | 16 chains of 2,590 or 2,591 flops, no mismatch, no macro enable during shift | `make scan-shift`, run final-9 |
+| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x`, run final-9 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants`, run whole-2 |
+| line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches | sign-off `coverage`, run whole-2 |
+| static IR drop | 3% per rail | not judged yet in whole-2 (6.55% in whole-1); 2.40% VDD and 2.34% VSS by the placement estimate of final-9 | sign-off `ir`, run whole-2 |
+| DRC and LVS | no error beyond a stock block's | passed, no error beyond a stock block's rules | sign-off `drc` and `lvs`, run whole-2 |
 
 ## Use
 
@@ -59,8 +89,11 @@ RTL, the scan shift and four-state reset simulations, and the early sign-off run
 about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other runs).
 
 `make signoff` rebuilds the block from a clean checkout: synthesis, the layout flow to the routed database and
-its ECO stage, the GDS, the hand-off views and the clock and threshold-voltage reports; it then runs the scan
-shift and reset simulations on the final netlist and the whole sign-off in both modes. `make handoff` alone
+its ECO stage, the GDS and the hand-off views. It then runs the project's own checks (the clock and
+threshold-voltage reports, the scan shift and reset simulations of the final netlist, and the proof that the
+final netlist equals the RTL) and the whole sign-off in both modes, and fails at the end if any of them
+failed. On 15 cores the layout takes about 10 minutes and the sign-off run about two and a half hours, with
+up to 22 GB of memory. `make handoff` alone
 writes the views for integration, and `make model` runs the link protocol models (outside CI).
 
 The project needs the tools installed on the machine: the sign-off command `signoff`, Verilator, Yosys,
