@@ -1,7 +1,7 @@
 Link protocol models
 ====================
 
-We check the link protocol with two Murphi models. The message model follows one channel pair between two
+The link protocol is checked with two Murphi models. The message model follows one channel pair between two
 adapters, flit by flit, with faults on the link and a reset of one side. The pipeline model follows the TX grant,
 sequence number and replay path of one channel cycle by cycle, with its single-port replay macros. Both are cut
 down to the smallest size at which requests collide, and both run in a few minutes at most.
@@ -32,7 +32,7 @@ verifier reports any other error, and when a model runs past 300 s. It is run by
      - 195,644
      - about 4 s
 
-We also ran each model once at another size, outside ``make model``. The message model with one receive entry on
+Each model also ran once at another size, outside ``make model``. The message model with one receive entry on
 each side and two faults per run found no error (1,176,105 states, 57 s), without the window cover, which that
 size cannot reach. The pipeline model with a 3-bit sequence and a window of 7 found no error (3,632,820 states,
 112 s).
@@ -138,7 +138,7 @@ The model confirms a replay latency of 6 cycles for every NAK, including a NAK t
 show a flit written in the replay load cycle, a NAK during a replay, a timeout during a replay, and a NAK that
 arrives as the grant resumes.
 
-We planted the fault of case 7 of the design review by hand: the replay controller took the request one cycle
+The fault of case 7 of the design review was planted by hand: the replay controller took the request one cycle
 earlier, so the first replay read fell in the cycle of the last write, and the read won the port. The model
 stopped at once with ``invariant "replay latency is six cycles" failed`` (the latency drops to 5). With that
 invariant taken out, it stopped after 15,966 states with ``Assertion failed: ... replayed flit carries stale

@@ -583,7 +583,7 @@ Clock, scan and power
 
 - One clock tree from the pin at the centre of the north edge, with macros hung on the register tree.
   Insertion delay at most 350 ps at every flop and macro clock pin at SS, skew at most 80 ps.
-- The fakeram inputs need 50 ps of hold at every corner. We meet it by clocking the macros early within the
+- The fakeram inputs need 50 ps of hold at every corner. It is met by clocking the macros early within the
   skew budget, or with hold buffers counted in the area.
 - Full scan: every flop is a scan flop, in 16 chains of about equal length stitched by placement, with ports on
   the east edge. ASAP7 scan flops have no reset, so control flops have a synchronous reset. Clock gates are
@@ -591,5 +591,5 @@ Clock, scan and power
 - Vt: LVT for everything, SLVT on critical paths only, at most 32% of cells.
 - Power grid: M1 and M2 rails, an M8 and M9 mesh, stacked vias down to the rails, no signal above M7. The
   static drop limit is 3% per rail, 21 mV at the typical 0.7 V supply, at the workload's power plus 3 mW for
-  each 64x256 macro and 1.5 mW for each smaller one (54 mW for the 24). We budget 1% each to the mesh, the via
+  each 64x256 macro and 1.5 mW for each smaller one (54 mW for the 24). The budget gives 1% each to the mesh, the via
   stacks and the rails.

@@ -91,8 +91,8 @@ scripts keep to the common commands. Without them the tree misses both clock tar
 SRAM hold
 ---------
 
-We clock the macros early only by the one buffer that the feed net gives, and meet the rest of the
-50 ps with hold cells. A buffer level is worth about 20 ps at SS but only about 10 ps at FF, where
+The macros are clocked early only by the one buffer that the feed net gives, and the rest of the
+50 ps is met with hold cells. A buffer level is worth about 20 ps at SS but only about 10 ps at FF, where
 hold binds. Clocking the macros early enough to meet 35 ps of hold at FF without cells would take
 three levels, about 70 ps at SS, and the skew would exceed 80 ps.
 

@@ -59,8 +59,8 @@ buffers of the AXI inputs (912 flops a port), the R and B output registers, the 
 receive side's header flops and output slots (2,766 a channel), the tracker's flop tags (976 a channel) and the
 response crossbar's output buffers (2,268).
 
-We set ``NUM_WINDOWS`` to 8, the smallest count the architects accept and so the nearest to the plan. At 8 windows we
-tried two clock-gating settings, beside the first run:
+``NUM_WINDOWS`` is set to 8, the smallest count the architecture allows and so the nearest to the plan. At 8 windows two
+clock-gating settings were tried, beside the first run:
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ tried two clock-gating settings, beside the first run:
      - 42,727
 
 At 16 bits the 11-bit header entries of the receive side lose their gates and each flop gets a multiplexer,
-so the count rises. We keep 8 bits, which gives the fewest cells with a third fewer gates than gating every
+so the count rises. The design keeps 8 bits, which gives the fewest cells with a third fewer gates than gating every
 enable. The cell area of 20,758 um2 is 1.7 times the plan's 12,500 um2, so the outline is set from the netlist
 (53% utilization), not from the plan's 361 by 180 um.
 

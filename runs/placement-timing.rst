@@ -19,7 +19,7 @@ The worst paths were long wires driven by weak cells:
    ...
    g_channel[0].u_tx.phy_tx_data[290]/D       slack -84.0
 
-and a few deep paths in the AHB register block and the receive channel. We added setup repair at placement.
+and a few deep paths in the AHB register block and the receive channel. Setup repair was added at placement.
 
 Run place-2: setup repair
 -------------------------
@@ -56,7 +56,7 @@ Run place-3: RVT barred
 The causes are in the RTL, not the placement:
 
 - The receive channel's queue count, bank reader and walker were computed through adder and comparator chains
-  of 20 to 26 levels from a pointer that fans out through a buffer tree. We rewrote them from registered state
+  of 20 to 26 levels from a pointer that fans out through a buffer tree. They were rewritten from registered state
   (a reserved count with separate steps, a per-bank row compare, the walker's header loaded a cycle ahead) and
   put the beat output towards the response crossbar behind its own register.
 - The AHB-Lite slave decoded the address in its address phase, after a 480 ps input budget, through 8 levels

@@ -15,7 +15,7 @@ the queue shift and the credit counter of ``d2da_req_xbar``:
    u_req_xbar.queue_port[3][0][0]/D                     slack -136.2
 
 The head of the W order queue was found by a priority search over the queue's valid bits, and the
-next credit count was an adder behind the grant. We changed the RTL so that the grant only selects:
+next credit count was an adder behind the grant. The RTL was changed so that the grant only selects:
 
 - the W order queue is a ring of four entries with read and write indices, and the port at its head
   is held in a one-hot register beside it (``w_turn``), updated from the grant of the same cycle

@@ -42,4 +42,4 @@ pg-8,2026-12-21,cf35286,detailed route,0.0,0.0,15.6,13,0,,M5 0.216 um every 2.7 
 final-9,2026-12-21,8f86572,final,0.0,0.0,7.8,1,0,30300,grid of pg-8; buffers on 3110 inputs; scan enable trunk fanout 8; slew repair after hold repair; setup +10.9 ps at SS; no ECO needed; power-grid.rst
 clk-1,2026-12-21,8f86572,final,0.0,0.0,4.4,2,0,30453,BUFx4 left out of the clock tree's buffers; insertion 319.3 ps and skew 65.1 ps; setup +41.1 ps at SS; not taken into main; clock-tree.rst
 whole-1,2026-12-21,4a4b788,sign-off,,,,4,0,30276,whole sign-off of final-8; gatesim and ir (6.55% VDD) and electrical and rtl failed; slack drc lvs passed; stopped after 1 h 57; signoff-whole.rst
-whole-2,2026-12-21,84e087b,sign-off,,,,1,0,30300,whole sign-off of final-9; slack gatesim drc lvs passed; electrical (2 outputs) and rtl (tool) failed; ir and nine checks still running when recorded; signoff-whole.rst
+whole-2,2026-12-21,84e087b,sign-off,,,,1,0,30300,whole sign-off of final-9; slack gatesim drc lvs passed; electrical (2 outputs) and rtl failed; frozen stopped (no ECO swap); nine checks unjudged when the session ended; signoff-whole.rst

@@ -176,7 +176,7 @@ package d2da_ref_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  // A generator of our own keeps a seed reproducible on every simulator.
+  // An own generator keeps a seed reproducible on every simulator.
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
 
   function automatic void seed_random(input longint unsigned seed);
