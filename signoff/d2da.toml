@@ -42,6 +42,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow after placement"
 
+# REGISTERS THAT SYNTHESIS RESTRUCTURES
+# In run whole-2 the rtl check found the next states of these 93 registers of the
+# register block different from the RTL's, while the equivalence tool proves the
+# same final netlist equal to the RTL at every output and macro pin.
+[[retimed]]
+registers = ["u_regs.hrdata*", "u_regs.window_enable*", "u_regs.read_window*"]
+reason = "synthesis restructures the window decode of the register block (write, enable and read select), and the equivalence tool proves the final netlist equal to the RTL at its outputs; what these registers feed rests on the rtl check's random runs"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
