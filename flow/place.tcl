@@ -11,6 +11,31 @@ set_dont_use $dont_use_cells
 # from outside is one known pin.
 buffer_ports -inputs -buffer_cell $input_buffer
 
+# OUTPUT BUFFERS
+# Register outputs leave through the inverter after the scan flop's QN. An
+# output that a logic gate drives gets a buffer of its own, so that the port
+# sees one known cell.
+set output_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [[$iterm getInst] getMaster]
+    if {![regexp $output_driver_pattern [$driver getName]]} {
+      puts "output buffer: [$bterm getName] was driven by [$driver getName]"
+      regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ base
+      insert_buffer -net [$net getName] -buffer_cell $output_buffer -buffer_name ${base}_obuf -net_name ${base}_onet
+      incr output_buffers
+    }
+  }
+}
+puts "output buffers: $output_buffers"
+
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design

@@ -57,6 +57,8 @@ set scan_chains 16
 set scan_flop_pattern {^SDFH}
 set async_inputs {rst_n}
 set input_buffer BUFx2_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L   ;# for outputs that logic drives; the port load is 5 fF
+set output_driver_pattern {^(BUF|INV|TIE)}  ;# outputs already driven by these need no buffer
 set scan_enable_port scan_en
 set scan_enable_fanout 24            ;# loads per leaf buffer of the scan enable tree
 set scan_enable_trunk_fanout 8       ;# at 24, trunk inputs reached 369 ps at SS
@@ -77,7 +79,7 @@ foreach lib $slow_libs {
 # CLOCK TREE
 set clock_port clk
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}  ;# a BUFx4 leaf drove 44 fF with 129 ps of slew and cost 21 ps of skew
 set clock_wire_layer M5
 set clock_cluster_size 32
 set clock_gate_pattern {^ICG}
