@@ -5,6 +5,7 @@ BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/d2da.toml
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=                     # --record renews runs/signoff.csv after a change that moves the figures
 
 include tools/tools.mk
 include tools/sim.mk
@@ -28,8 +29,8 @@ ci: check-function place check-floorplan equiv scan-shift reset-x early
 # FULL RUN
 # The project's own checks on the final build, then the whole sign-off. A failing
 # own check does not stop the sign-off run; the target fails at the end instead.
-# The equivalence of the final netlist to the RTL stands in for sign-off's rtl check
-# (see signoff/pending).
+# The equivalence of the final netlist to the RTL backs sign-off's rtl check, which
+# can't follow the register block's synthesis (see the retimed entry of signoff/d2da.toml).
 OWN_CHECKS = clock-report vt-share \
   'scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v' \
   'equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final'
@@ -39,5 +40,5 @@ signoff: final gds handoff
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed [$$check]"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed [signoff]"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed [signoff]"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
