@@ -175,3 +175,9 @@ flow's timing, routing clean and one global-route edge two tracks over. Its tree
 hold cells (2,202 of the 3,780 macro inputs driven by one). The change was not taken into this
 layout, because the whole sign-off run whole-2 judges final-9; it is the first fix for the next
 layout.
+
+Run final-10 (commit 9438439) takes clk-1's buffer list into main, with buffers on the two AHB-Lite
+outputs that logic drives as the only other change. ``make clock-report`` on its routed database gives
+insertion 325.3 ps and skew 71.3 ps at SS on extracted wires (registers 269.0 to 325.3 ps, macros 254.0
+to 279.7 ps), both met. The flow's timing gives setup +29.8 ps at SS and hold +13.4 ps at SS and +4.7 ps
+at FF; the ECO stage swapped no cell.
