@@ -321,7 +321,8 @@ def main():
             net_of[term] = net
 
     def is_buffer(name):
-        return re.match(r'(BUF|INV|HB)', components[name]['master']) is not None
+        # Repair also buffers with the clock inverters (CKINVDC), on scan nets too.
+        return re.match(r'(BUF|INV|HB|CKINVDC)', components[name]['master']) is not None
 
     # Synchronizer first stages: D reached from an asynchronous input through buffers only.
     first_stages = set()
