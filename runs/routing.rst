@@ -197,3 +197,15 @@ payload and the header, where it meets the south band. Putting the tracker's pin
 the header's would leave a 5.7 um gap to the next slice, which the floorplan's rule on short row
 pieces forbids; that change was not run. The adjustments stay at 0.3 and 0.1, the layout that the
 whole sign-off run judges stays as it was, and the overflow stays open.
+
+Run final-10 (commit 9438439) keeps the same adjustments and ends global routing with one gcell edge
+two tracks over, horizontal, at (204.63, 25.65) to (205.20, 26.22) um: the pocket between the top of
+channel 1's replay header (top edge at 25.44 um) and the lowest pins of the tracker above it, whose west
+edge stands at 205.45 um.
+
+Trial stack-1 rebuilt that commit with the tracker one macro grid step (2.16 um) higher
+(``STACK_GAP`` of 2.64 um in the floorplan script), which moves the receive row up by the same step.
+The pocket's overflow went, but global routing still ended one edge one track over, and its congestion report lists ten gcells
+(x = 68 to 70 um at y = 92 to 96 um in the middle band, and at the mouths of the south channels). Setup at SS fell from +29.8 to +10.8 ps with 13 threshold swaps at
+the ECO stage, and hold was +18.0 ps at SS and +7.6 ps at FF, with no router violation. The trial does
+not remove the overflow and costs timing, so the floorplan stays as it was.

@@ -44,3 +44,4 @@ clk-1,2026-12-21,8f86572,final,0.0,0.0,4.4,2,0,30453,BUFx4 left out of the clock
 whole-1,2026-12-21,4a4b788,sign-off,,,,4,0,30276,whole sign-off of final-8; gatesim and ir (6.55% VDD) and electrical and rtl failed; slack drc lvs passed; stopped after 1 h 57; signoff-whole.rst
 whole-2,2026-12-21,84e087b,sign-off,,,,1,0,30300,whole sign-off of final-9; slack gatesim drc lvs passed; electrical (2 outputs) and rtl failed; frozen stopped (no ECO swap); nine checks unjudged when the session ended; signoff-whole.rst
 final-10,2026-12-21,9438439,final,0.0,0.0,4.7,1,0,30394,BUFx4 out of the clock tree (as clk-1); buffers on ahb_hreadyout and ahb_hresp; insertion 325.3 ps and skew 71.3 ps; setup +29.8 ps at SS; hold +13.4 SS and +4.7 FF; no ECO swap; SLVT 7.6%; clock-tree.rst
+stack-1,2026-12-22,9438439,final,0.0,0.0,7.6,1,0,30498,trial: tracker 2.16 um higher (STACK_GAP 2.64); pocket overflow gone but one edge one track over in the middle band; setup +10.8 ps at SS with 13 ECO swaps; not taken; routing.rst

@@ -183,3 +183,86 @@ differ, all in the register block, and 20,466 are undecided and rest on the chec
 on the synthesis tool say that it drops or joins registers in ways this check can't follow, and that
 registers which the equivalence tool proves are then listed under [[retimed]]; the configuration now lists
 the three register groups so.
+
+Run whole-3: clock and output buffer fixes
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt commit 377773a from a clean checkout with six sign-off
+cores and eight layout threads (layout of run final-10, commit 9438439; the DEF is identical to the one
+built in the working tree). The own checks passed first: clock insertion 325.3 ps and skew 71.3 ps at
+SS, SLVT share 7.6%, the scan shift through 16 chains of 2,590 or 2,591 flops with no mismatch, the
+reset simulations on the RTL and the final netlist, and the proof of the final netlist against the RTL.
+
+.. list-table:: Checks judged when this was written
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - lock, size, structure, design, bench, equiv, coverage
+     - pass (coverage 99.7% of lines and 99.4% of branches)
+     - 0 to 361
+   * - rtl
+     - pass, 7 of 7 items
+     - 1,004
+   * - mutants
+     - pass (90.0% over all modules, 100.0% in control logic; survivor 31 only)
+     - 1,007
+   * - crossings, gatesim (24 of 24), lvs, placement, grid, drc
+     - pass
+     - 1,379 to 3,571
+   * - electrical, parasitics, slack (36 of 36), corners
+     - pass
+     - 3,706 to 3,715
+   * - power
+     - pass
+     - 4,079
+   * - frozen
+     - open (tool row)
+     - 50
+   * - antenna, rebuilt
+     - not applicable
+     -
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1004 s
+           note: not a full proof: 156 of 130505 compare points rest on 20000 random cycles
+           (g_channel[0].u_rx.crc_error_event, g_channel[0].u_rx.credit_return_valid, ... and 153 more)
+   PASS  electrical   13 of 13 items passed, 3706 s
+   OPEN  frozen       0 of 1 items passed, 50 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+The two AHB-Lite outputs now leave through their own buffers, and the rtl check passes with the
+register block's window registers under [[retimed]]: of its 130,505 compare points, 156 rest on random
+cycles and the rest are proved.
+
+Worst slack in sign-off's reports (timing/MODE/CORNER/setup.rpt and hold.rpt, read in full), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func
+     - 0.0306
+     - 0.0143
+     - 0.1980
+     - 0.0012
+   * - shift
+     - 0.7878
+     - 0.0143
+     - 0.8383
+     - 0.0012
+
+Hold at FF is met by 1.2 ps, on paths from channel 1's tracker (``held_entry``) into its receive
+channel (``from_macro``, ``queue_tail``, ``skid``). The flow's own timing on the final database read
+4.7 ps at FF, under its repair margin of 10 ps, and sign-off, with its 5% derates, reads less. A top that times this block flat may
+read hold a few picoseconds worse, so the next layout should raise the flow's hold margin at FF.
+
+The timing audit behind sdc, constrained and exceptions runs one mode and corner at a time on this
+netlist, at about one port a second: shift at SS took over 1.5 hours, and func at SS follows it. ir,
+routing, macros, clocks, levels, goals, faults and record had not been printed when this was written.
