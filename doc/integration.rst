@@ -67,6 +67,15 @@ at the registers:
 
 In scan shift (10 ns) every port has a 3 ns budget.
 
+Timing margin inside the block
+------------------------------
+
+On the layout of run final-10, sign-off's timing on extracted wires gives setup +30.6 ps at SS and hold
++14.3 ps at SS and +1.2 ps at FF in function mode (run whole-3). The least hold slack at FF lies on paths
+inside channel 1's tracker and receive channel, not at the ports. A top that times the block flat, rather
+than through its timing model, should expect hold inside the block a few picoseconds worse than the block
+alone, and check those paths.
+
 Power
 -----
 

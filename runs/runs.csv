@@ -45,3 +45,8 @@ whole-1,2026-12-21,4a4b788,sign-off,,,,4,0,30276,whole sign-off of final-8; gate
 whole-2,2026-12-21,84e087b,sign-off,,,,1,0,30300,whole sign-off of final-9; slack gatesim drc lvs passed; electrical (2 outputs) and rtl failed; frozen stopped (no ECO swap); nine checks unjudged when the session ended; signoff-whole.rst
 final-10,2026-12-21,9438439,final,0.0,0.0,4.7,1,0,30394,BUFx4 out of the clock tree (as clk-1); buffers on ahb_hreadyout and ahb_hresp; insertion 325.3 ps and skew 71.3 ps; setup +29.8 ps at SS; hold +13.4 SS and +4.7 FF; no ECO swap; SLVT 7.6%; clock-tree.rst
 stack-1,2026-12-22,9438439,final,0.0,0.0,7.6,1,0,30498,trial: tracker 2.16 um higher (STACK_GAP 2.64); pocket overflow gone but one edge one track over in the middle band; setup +10.8 ps at SS with 13 ECO swaps; not taken; routing.rst
+hold-1,2026-12-22,108bba8,final,0.0,0.0,2.3,2,0,31333,trial: hold margin 15 ps; FF hold +2.3 ps by the flow's timing (4.7 at 10 ps); setup +13.0 ps; 940 um2 more; not taken; signoff-whole.rst
+whole-3,2026-12-22,377773a,sign-off,,,1.2,1,0,30394,whole sign-off of final-10; 20 checks passed incl. rtl electrical slack drc lvs gatesim power; frozen open (tool row); stopped after 3 h 47 in the timing audit (shift at SS 2 h 25); ir routing macros clocks sdc constrained exceptions goals record unjudged; signoff-whole.rst
+rest-1,2026-12-22,108bba8,sign-off,,,,,,,--only ir routing macros clocks levels goals faults on the build of final-10; reached the func audit (clocks waits for it) and was stopped; signoff-whole.rst
+audit-1,2026-12-22,108bba8,sign-off,,,,,,,--only sdc constrained exceptions on the build of final-10; one audit at a time with 30 GB free; running at landing; signoff-whole.rst
+rest-2,2026-12-22,108bba8,sign-off,,,,,,,--only ir routing macros levels goals faults on the build of final-10; macros and ir passed (2.74% VDD 2.68% VSS); routing running at landing; signoff-whole.rst

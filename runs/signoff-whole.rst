@@ -263,6 +263,41 @@ channel (``from_macro``, ``queue_tail``, ``skid``). The flow's own timing on the
 4.7 ps at FF, under its repair margin of 10 ps, and sign-off, with its 5% derates, reads less. A top that times this block flat may
 read hold a few picoseconds worse, so the next layout should raise the flow's hold margin at FF.
 
-The timing audit behind sdc, constrained and exceptions runs one mode and corner at a time on this
-netlist, at about one port a second: shift at SS took over 1.5 hours, and func at SS follows it. ir,
-routing, macros, clocks, levels, goals, faults and record had not been printed when this was written.
+The run was stopped after 3 hours 47 minutes, since it could not end before the session had to land.
+The timing audit behind sdc, constrained and exceptions ran one mode at a time on this netlist, at about
+one port a second (11,000 entries in audit.tsv for shift): shift at SS took 2 hours 25 minutes (23:53 to
+02:19), and func at SS had just started. While that audit ran, no other job of the run started: ir,
+routing and macros had written their scripts before it and stood waiting. The same audit on the placed
+design, without extracted parasitics, takes about 12 minutes for both modes in the CI's early run. At
+this pace a whole run needs about 6.5 hours, more than a working session leaves after the build. Not
+judged by whole-3: ir, routing, macros, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record.
+
+Trial hold-1 rebuilt commit 108bba8 with the flow's hold margin at 15 ps instead of 10. The final
+database then read hold +2.3 ps at FF by the flow's own timing (4.7 ps with 10), setup +13.0 ps at SS,
+940 um2 more area and two global-route edges over; the router was clean and the ECO stage swapped
+nothing. A larger margin at the tree and global-route stages does not carry through to the extracted
+routes, so the margin stays at 10 ps. Hold on the extracted database is for the ECO stage, which swaps
+only on late paths so far.
+
+Runs rest-1, rest-2 and audit-1: the checks whole-3 left
+---------------------------------------------------------
+
+These ran with ``--only`` in the working tree at commit 108bba8, whose build holds the layout of
+final-10 (its final DEF is byte for byte that of whole-3), each with its own output folder.
+
+- rest-1 (``--only ir,routing,macros,clocks,levels,goals,faults``, four cores) reached the func audit
+  at SS after 50 minutes, which shows that clocks waits for the timing audit too, and was stopped.
+- audit-1 (``--only sdc,constrained,exceptions``, six cores, with about 30 GB of memory free) ran the
+  timing sessions and then started func at SS alone; shift at SS did not start beside it, so the audits
+  run one at a time even with cores and memory to spare. It was still running at landing.
+- rest-2 (``--only ir,routing,macros,levels,goals,faults``, four cores) passed macros (19 of 19 items,
+  2,552 s) and ir (2 of 2 items, 2,811 s): static drop 2.74% on VDD and 2.68% on VSS against 3%, with
+  each rail fed at its ten pin shapes on M9. The routing check was working through its tiles at landing,
+  and levels, goals and faults had not been printed.
+
+.. code-block:: text
+
+   PASS  macros       19 of 19 items passed, 2552 s
+   PASS  ir           2 of 2 items passed, 2811 s
+           note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 10 pin shapes on M9

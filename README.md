@@ -15,28 +15,38 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 
 ## Status
 
-The block is not signed off yet. It reaches GDS, and the whole sign-off run of the current layout, whole-3
-(runs/signoff-whole.rst), had passed every check it had judged when this was written; its open items are
-listed in `signoff/pending`. Layout figures below come from commit 9438439 (run final-10), whose layout later
-commits leave unchanged; sign-off figures come from run whole-3 on a clean checkout of commit 377773a, which
-has the same layout.
+The block is not signed off yet. It reaches GDS from a clean checkout, and every sign-off check that has
+judged the current layout passes, except `frozen`, which is a tool row. Layout figures below come from
+commit 9438439 (run final-10), whose layout later commits leave unchanged; sign-off figures come from run
+whole-3, a whole run on a clean checkout of commit 377773a with the same layout (runs/signoff-whole.rst).
 
-Run whole-3 passed lock, size, design, structure, bench, coverage, equiv, rtl, mutants, crossings, gatesim,
-lvs, placement, grid, drc, electrical, parasitics, slack and corners, and power, with setup and hold met in
-both modes at SS and FF on extracted wires. The rtl check passes since the register block's window registers
-are listed under `retimed` in the configuration, as the synthesis tool's notes advise for registers that the
-equivalence tool proves. `frozen` stays open with a tool row: it stops when the ECO stage swaps no cell, as
-in this layout, since the final layout then equals its start. The remaining checks (ir, routing, macros,
-clocks, sdc, constrained, exceptions, levels, goals, faults, record) are still running; the timing audit
-behind sdc, constrained and exceptions takes about 1.5 hours a mode on this netlist, one mode at a time.
+Run whole-3 passed lock, size, design, structure, bench, coverage, equiv, rtl, mutants, crossings,
+gatesim, lvs, placement, grid, drc, electrical, parasitics, slack, corners and power: setup and hold are
+met in both modes at SS and FF on extracted wires (setup +30.6 ps at SS, hold +14.3 ps at SS and +1.2 ps
+at FF). The rtl check passes with the register block's window registers listed under `retimed`, as the
+synthesis tool's notes advise for registers that the equivalence tool proves.
+
+The whole run cannot end inside a working session. Its timing audit, which sdc, constrained, exceptions
+and clocks wait for, took 2 hours 25 minutes for shift at SS on the final netlist, runs one mode at a time
+and holds back the run's other jobs, so a whole run needs about 6.5 hours; whole-3 was stopped after 3
+hours 47 minutes. The checks it left are listed in `signoff/pending` as tool rows, each with what stands
+in: the CI's early run judges sdc, constrained and exceptions on the placed design with the same SDC, and
+`make clock-report` measures insertion and skew. A separate `--only` run on the same layout (rest-2)
+passed macros and ir (2.74% on VDD and 2.68% on VSS); its routing check had not ended at landing.
 
 Open items:
 
-- Sign-off `frozen`: a tool row, as above; the ECO stage's swap list is empty for this layout.
+- Sign-off `frozen`: a tool row. The check stops when the ECO stage swaps no cell, as in this layout,
+  since the final layout then equals its start.
+- Sign-off `sdc`, `constrained`, `exceptions` and `clocks` on the final layout, `routing`, `levels`,
+  `goals` and `faults`, and a whole run's verdict and `record`: not reached inside a session, as above.
+  Not covered by the stand-ins: the clock-pin slew at TT and the spread of the port registers' clock
+  arrival.
 - Global route: one gcell edge two tracks over the adjusted capacity, with free tracks; routing is clean.
   Moving the tracker 2.16 um higher cleared that spot but left another (trial stack-1, runs/routing.rst).
-- Static IR drop, routing, macros, clocks and the timing audit were not yet judged by whole-3 when this
-  was written; the placement estimate of drop is 2.34% on each rail against 3%.
+- Hold at FF is met by 1.2 ps inside channel 1; a larger flow margin did not carry through to the routed
+  database (trial hold-1), so the next step is hold repair at the ECO stage (doc/integration.rst, Timing
+  margin inside the block).
 - Not covered by any check: on a scanned netlist the synchronous reset acts only about four edges after
   `scan_en` falls, and a table write to a random entry is possible in those edges.
 
@@ -72,7 +82,7 @@ layout flow now holds fixed.
 | control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x`, run final-10 (in `make signoff` of whole-3) |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants`, run whole-3 |
 | line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches | sign-off `coverage`, run whole-3 |
-| static IR drop | 3% per rail | not yet judged by whole-3; 2.34% on each rail by the placement estimate of final-10 | sign-off `ir`, run whole-3 |
+| static IR drop | 3% per rail | 2.74% VDD, 2.68% VSS | sign-off `ir`, run rest-2 (on the layout of final-10) |
 | DRC and LVS | no error beyond a stock block's | passed, no error beyond a stock block's rules | sign-off `drc` and `lvs`, run whole-3 |
 
 ## Use
@@ -90,8 +100,8 @@ about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other ru
 its ECO stage, the GDS and the hand-off views. It then runs the project's own checks (the clock and
 threshold-voltage reports, the scan shift and reset simulations of the final netlist, and the proof that the
 final netlist equals the RTL) and the whole sign-off in both modes, and fails at the end if any of them
-failed. On 15 cores the layout takes about 10 minutes and the sign-off run about two and a half hours, with
-up to 22 GB of memory. `make handoff` alone
+failed. On 15 cores the layout takes about 10 minutes. The sign-off run needs about 6.5 hours and up to
+22 GB of memory, most of it in the timing audit (run whole-3). `make handoff` alone
 writes the views for integration, and `make model` runs the link protocol models (outside CI).
 
 The project needs the tools installed on the machine: the sign-off command `signoff`, Verilator, Yosys,
