@@ -49,4 +49,5 @@ hold-1,2026-12-22,108bba8,final,0.0,0.0,2.3,2,0,31333,trial: hold margin 15 ps; 
 whole-3,2026-12-22,377773a,sign-off,,,1.2,1,0,30394,whole sign-off of final-10; 20 checks passed incl. rtl electrical slack drc lvs gatesim power; frozen open (tool row); stopped after 3 h 47 in the timing audit (shift at SS 2 h 25); ir routing macros clocks sdc constrained exceptions goals record unjudged; signoff-whole.rst
 rest-1,2026-12-22,108bba8,sign-off,,,,,,,--only ir routing macros clocks levels goals faults on the build of final-10; reached the func audit (clocks waits for it) and was stopped; signoff-whole.rst
 audit-1,2026-12-22,108bba8,sign-off,,,,,,,--only sdc constrained exceptions on the build of final-10; one audit at a time with 30 GB free; running at landing; signoff-whole.rst
-rest-2,2026-12-22,108bba8,sign-off,,,,,,,--only ir routing macros levels goals faults on the build of final-10; macros and ir passed (2.74% VDD 2.68% VSS); routing running at landing; signoff-whole.rst
+rest-2,2026-12-22,108bba8,sign-off,,,,,0,,--only ir routing macros levels goals faults on the build of final-10; macros routing and ir passed (2.74% VDD 2.68% VSS); goals stopped for want of bench figures (bench left out); signoff-whole.rst
+goals-1,2026-12-22,27fe04a,sign-off,,,,,,,--only bench goals; bench 15 of 15 and goals 5 of 5 passed (4.0 flits a cycle each way; latency 8; replay 6); signoff-whole.rst

@@ -293,11 +293,22 @@ final-10 (its final DEF is byte for byte that of whole-3), each with its own out
   run one at a time even with cores and memory to spare. It was still running at landing.
 - rest-2 (``--only ir,routing,macros,levels,goals,faults``, four cores) passed macros (19 of 19 items,
   2,552 s) and ir (2 of 2 items, 2,811 s): static drop 2.74% on VDD and 2.68% on VSS against 3%, with
-  each rail fed at its ten pin shapes on M9. The routing check was working through its tiles at landing,
-  and levels, goals and faults had not been printed.
+  each rail fed at its ten pin shapes on M9. routing passed (6 of 6 items, 3,722 s), and levels and
+  faults were not applicable (no hardened block, no [[fault]]). goals stopped with an error, since the
+  run left out the bench whose figures the goals bound ("this run measured no figure
+  bench_tx_flits_per_cycle"). Run goals-1 (``--only bench,goals``) then passed both:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 143 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_tx_flits_per_cycle=4 bench_rx_flits_per_cycle=4 bench_request_latency_min_cycles=8
+   bench_request_latency_max_cycles=8 bench_replay_latency_cycles=6 request_latency_spread_cycles=0
 
 .. code-block:: text
 
    PASS  macros       19 of 19 items passed, 2552 s
    PASS  ir           2 of 2 items passed, 2811 s
            note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 10 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 3722 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's

@@ -32,14 +32,15 @@ and holds back the run's other jobs, so a whole run needs about 6.5 hours; whole
 hours 47 minutes. The checks it left are listed in `signoff/pending` as tool rows, each with what stands
 in: the CI's early run judges sdc, constrained and exceptions on the placed design with the same SDC, and
 `make clock-report` measures insertion and skew. A separate `--only` run on the same layout (rest-2)
-passed macros and ir (2.74% on VDD and 2.68% on VSS); its routing check had not ended at landing.
+passed macros, routing and ir (2.74% on VDD and 2.68% on VSS), and goals passed with the bench (run
+goals-1); levels and faults have nothing to judge.
 
 Open items:
 
 - Sign-off `frozen`: a tool row. The check stops when the ECO stage swaps no cell, as in this layout,
   since the final layout then equals its start.
-- Sign-off `sdc`, `constrained`, `exceptions` and `clocks` on the final layout, `routing`, `levels`,
-  `goals` and `faults`, and a whole run's verdict and `record`: not reached inside a session, as above.
+- Sign-off `sdc`, `constrained`, `exceptions` and `clocks` on the final layout, and a whole run's
+  verdict and `record`: not reached inside a session, as above.
   Not covered by the stand-ins: the clock-pin slew at TT and the spread of the port registers' clock
   arrival.
 - Global route: one gcell edge two tracks over the adjusted capacity, with free tracks; routing is clean.
