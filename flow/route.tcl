@@ -40,6 +40,15 @@ check_supply_pins
 estimate_parasitics -global_routing
 report_corner_summary d2da_repaired
 
+# FILL
+# Before detailed routing, so that the router sees the decap cells' M1 shapes;
+# placed after routing, decap cells can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $build_dir/d2da_route_legal.rpt
+report_design_area
+
 # DETAILED ROUTE
 # The iteration limit ends a route that does not converge, with its violations
 # left in the report.
@@ -55,14 +64,6 @@ puts "router violations: $violations"
 # ANTENNAS
 set antenna_nets [check_antennas -report_file $build_dir/d2da_route_antenna.rpt]
 puts "antenna violations: $antenna_nets"
-
-# FILL
-# Filler cells alone: decap cells placed after routing can break spacing to the wires.
-filler_placement $fill_cells
-global_connect
-check_supply_pins
-check_placement -verbose -report_file_name $build_dir/d2da_route_legal.rpt
-report_design_area
 
 set channel [open $build_dir/d2da_route_summary.txt w]
 puts $channel "router violations: $violations"

@@ -97,7 +97,12 @@ set hold_buffer_percent 40
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.1 M4-M7 0}  ;# the least that leaves no overflow at global route
 set route_iterations 30              ;# the clean routes converged in 15
+# Decap cells first: filler cells alone took 1.2 million instances, which made the
+# routed database half as large again and the sign-off run hold one timing session
+# at a time. Decap cells carry M1 shapes, so fill goes in before detailed routing.
 set fill_cells {}
 foreach tag $vt_tags {
-  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$tag
+  }
 }
