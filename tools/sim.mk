@@ -11,11 +11,12 @@ POPPY = taskset -c $(SIM_CPUS) poppy sim --timescale 1ns/1ps --threads $(SIM_THR
 
 # CELL MODELS
 # The kit has simulation models of its RVT cells only. The LVT and SLVT models are made from
-# them by renaming, since the three share their logic.
+# them by renaming, since the three share their logic. RVT cells come from the layout's
+# ECO stage, which swaps cells on hold paths to the slower flavour.
 KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-CELL_MODELS := $(SIM_BUILD)/cells/asap7_L.v $(SIM_BUILD)/cells/asap7_SL.v
+CELL_MODELS := $(SIM_BUILD)/cells/asap7_L.v $(SIM_BUILD)/cells/asap7_SL.v $(SIM_BUILD)/cells/asap7_R.v
 MACRO_MODELS := $(sort $(wildcard models/fakeram7_*.sv))
 
 $(SIM_BUILD)/cells/asap7_%.v: $(KIT_MODELS)

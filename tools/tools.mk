@@ -23,8 +23,14 @@ CELL_LIBS := $(foreach vt,LVT SLVT,\
   $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 DRIVER_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# The other RVT cells come only from the layout's ECO stage, which swaps cells on hold paths
+# to the slower flavour; synthesis does not read them.
+SWAP_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach size,128x64 64x256 64x28 256x34,$(ASAP7_NLDM)/fakeram7_$(size).lib)
-ALL_LIBS := $(CELL_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
+ALL_LIBS := $(CELL_LIBS) $(DRIVER_LIBS) $(SWAP_LIBS) $(MACRO_LIBS)
 
 # SYNTHESIS
 .PHONY: synth
