@@ -70,11 +70,14 @@ In scan shift (10 ns) every port has a 3 ns budget.
 Timing margin inside the block
 ------------------------------
 
-On the layout of run final-10, sign-off's timing on extracted wires gives setup +30.6 ps at SS and hold
-+14.3 ps at SS and +1.2 ps at FF in function mode (run whole-3). The least hold slack at FF lies on paths
-inside channel 1's tracker and receive channel, not at the ports. A top that times the block flat, rather
-than through its timing model, should expect hold inside the block a few picoseconds worse than the block
-alone, and check those paths.
+On the layout of run final-11, sign-off's timing on extracted wires gives setup +30.6 ps at SS in function
+mode, and hold +19.6 ps at SS and +8.5 ps at FF in both modes (run whole-6). The layout's ECO stage swaps
+cells on hold paths at FF to a slower flavour of the same footprint until the flow's own timing reads at
+least 12 ps there; before that step the least hold at FF was +1.2 ps (run whole-3). The least hold slacks at
+FF now lie within 1 ps of each other, on input paths from ``ahb_haddr``, ``axi0_wdata`` and ``scan_in``, on
+a path inside the request crossbar and on a scan path inside channel 1's tracker. A top that times the block
+flat, rather than through its timing model, should expect hold inside the block a few picoseconds worse than
+the block alone, and check those paths.
 
 Power
 -----

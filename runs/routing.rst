@@ -209,3 +209,47 @@ The pocket's overflow went, but global routing still ended one edge one track ov
 (x = 68 to 70 um at y = 92 to 96 um in the middle band, and at the mouths of the south channels). Setup at SS fell from +29.8 to +10.8 ps with 13 threshold swaps at
 the ECO stage, and hold was +18.0 ps at SS and +7.6 ps at FF, with no router violation. The trial does
 not remove the overflow and costs timing, so the floorplan stays as it was.
+
+Run final-11: decap fill before detailed routing, hold swaps at the ECO stage
+------------------------------------------------------------------------------
+
+The layout of final-10 held 1,209,688 filler cells (one or two sites wide) in its free rows, placed after
+detailed routing. Sign-off reads the final DEF (337 MB) into a database of 489 MB, and its run takes the
+size of that database as its measure of how much memory each timing session needs; at that size it ran
+one session at a time (runs/signoff-whole.rst, audit-1 and whole-4).
+
+Trial decap-1 (commit 647fc3f) fills the rows with the kit's decap cells first (DECAPx10 down to
+DECAPx1) and filler cells only where they don't fit, in all three flavours. The decap cells carry M1
+shapes, so the fill now goes in after the repair on global routes and before detailed routing, and the
+router routes round them. The fill took 246,877 cells; the router ended with no violation and no antenna
+violation, the final DEF is 255 MB and sign-off's database 276 MB. Timing on the flow's extracted wires is
+that of final-10 within 0.1 ps: setup +29.7 ps at SS, hold +13.4 ps at SS and +4.7 ps at FF. Global routing
+is unchanged, since the fill comes after it: one gcell edge two tracks over at (204.63, 25.65) to
+(205.20, 26.22) um.
+
+Run final-11 (commit 5a28346) adds hold swaps to the ECO stage. On the extracted routed database, each
+hold path at FF under 12 ps gets its cell nearest the launch that keeps 60 ps of setup slack at SS swapped
+to the next slower flavour of the same footprint (SLVT to LVT, LVT to RVT), and the paths are read again:
+
+.. code-block:: text
+
+   eco hold round 1: 31 endpoints under 12 ps at FF, 31 cells to swap
+   eco hold round 2: 1 endpoints under 12 ps at FF, 1 cells to swap
+   eco hold round 3: 0 endpoints under 12 ps at FF, 0 cells to swap
+   d2da_eco_hold ss: WNS 0.0 ps, TNS 0.0 ps, worst setup slack 29.7 ps, worst hold slack 18.7 ps
+   d2da_eco_hold ff: WNS 0.0 ps, TNS 0.0 ps, worst setup slack 194.1 ps, worst hold slack 12.0 ps
+
+The swap list holds 31 cells: 24 scan flops (SDFHx1) to RVT, 14 of them in channel 1's tracker and
+receive channel, where the worst paths ran from a flop's output straight into the next flop's scan input;
+two SDFHx4 of channel 1's transmit channel from SLVT to LVT; and five input and hold buffers to RVT.
+Swaps keep each cell's footprint, so no wire changes and the router's result stands (0 violations). The
+final netlist has 29 RVT cells; SLVT stays at 7.6% of 196,263 cells, and insertion (325.3 ps) and skew
+(71.3 ps) at SS are those of final-10, since no clock cell changes. The trial build in the working tree
+and the clean checkout of whole-6 wrote byte-identical final DEFs.
+
+Trial slit-1 reran the layout of commit 97f43ff with the slit between each tracker and its replay header
+(0.48 um, under the 2.16 um macro grid step) closed to global routing on M2 to M4, the layers that the
+macros block (``set_global_routing_region_adjustment`` of 1.0 over the four slits). The final DEF came out
+byte for byte that of final-11, with the same edge two tracks over: the nets on that edge do not use the
+slit. They are 18 nets between logic cells within about 70 um of the spot, one of them from the
+tracker's own macro, so the overflow stays open and the change was not committed.

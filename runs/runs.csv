@@ -51,3 +51,8 @@ rest-1,2026-12-22,108bba8,sign-off,,,,,,,--only ir routing macros clocks levels 
 audit-1,2026-12-22,108bba8,sign-off,,,,,,,--only sdc constrained exceptions on the build of final-10; one audit at a time with 30 GB free; running at landing; signoff-whole.rst
 rest-2,2026-12-22,108bba8,sign-off,,,,,0,,--only ir routing macros levels goals faults on the build of final-10; macros routing and ir passed (2.74% VDD 2.68% VSS); goals stopped for want of bench figures (bench left out); signoff-whole.rst
 goals-1,2026-12-22,27fe04a,sign-off,,,,,,,--only bench goals; bench 15 of 15 and goals 5 of 5 passed (4.0 flits a cycle each way; latency 8; replay 6); signoff-whole.rst
+whole-4,2026-12-22,a3ddfdf,sign-off,,,,,,,make signoff's sign-off run on the build of final-10 (own checks passed); stopped after about 6 minutes once the database size was found to hold the run to one timing session at a time; signoff-whole.rst
+decap-1,2026-12-22,647fc3f,final,0.0,0.0,4.7,1,0,30394,trial: decap cells then fillers before detailed routing; 246877 fill cells (1209688 before); final DEF 255 MB (337); router clean; setup +29.7 ps at SS; no ECO swap; routing.rst
+whole-5,2026-12-22,647fc3f,sign-off,,,,,,,make signoff from a clean checkout; stopped in the GDS merge when the hold swaps came in; signoff-whole.rst
+final-11,2026-12-22,5a28346,final,0.0,0.0,12.0,1,0,30394,decap fill before detailed routing (as decap-1); ECO hold swaps at FF on extracted wires: 31 cells (24 flops to RVT); hold +18.7 SS and +12.0 FF; setup +29.7 ps at SS; router clean; insertion 325.3 ps skew 71.3 ps; SLVT 7.6%; routing.rst
+slit-1,2026-12-22,97f43ff,final,0.0,0.0,12.0,1,0,30394,trial: slits between trackers and replay headers closed to global routing on M2-M4; final DEF identical to final-11; same edge 2 tracks over; not taken; routing.rst
