@@ -56,3 +56,5 @@ decap-1,2026-12-22,647fc3f,final,0.0,0.0,4.7,1,0,30394,trial: decap cells then f
 whole-5,2026-12-22,647fc3f,sign-off,,,,,,,make signoff from a clean checkout; stopped in the GDS merge when the hold swaps came in; signoff-whole.rst
 final-11,2026-12-22,5a28346,final,0.0,0.0,12.0,1,0,30394,decap fill before detailed routing (as decap-1); ECO hold swaps at FF on extracted wires: 31 cells (24 flops to RVT); hold +18.7 SS and +12.0 FF; setup +29.7 ps at SS; router clean; insertion 325.3 ps skew 71.3 ps; SLVT 7.6%; routing.rst
 slit-1,2026-12-22,97f43ff,final,0.0,0.0,12.0,1,0,30394,trial: slits between trackers and replay headers closed to global routing on M2-M4; final DEF identical to final-11; same edge 2 tracks over; not taken; routing.rst
+whole-6,2026-12-22,5a28346,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; sign-off cell area; make signoff from a clean checkout (layout of final-11); SIGNOFF PASS with 29 passed; own checks of the final netlist failed for want of RVT cell models (fixed in 97f43ff); records lost with the machine; signoff-whole.rst
+whole-7,2026-12-22,b2d648e,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; sign-off cell area; make signoff --record from a clean checkout (layout of final-11); SIGNOFF PASS with 29 passed; own checks passed; make exit 0; ir 2.74% VDD 2.68% VSS; 3 h 8 min of sign-off; signoff-whole.rst

@@ -312,3 +312,215 @@ final-10 (its final DEF is byte for byte that of whole-3), each with its own out
            note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 10 pin shapes on M9
    PASS  routing      6 of 6 items passed, 3722 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Runs whole-4 and whole-5: the database's size
+----------------------------------------------
+
+Run whole-4 was ``make signoff`` on the build of final-10 (commit a3ddfdf), whose own checks passed. Its
+sign-off run was stopped after about 6 minutes, once its log showed that it would time one session at a
+time: sign-off takes the size of its own database of the final layout (489 MB, from a 337 MB DEF that held
+1,209,688 filler cells) as its measure of each timing session's memory, and at that size only one session
+fits in the memory it allows itself (audit-1 above). The decap fill of trial decap-1 and run final-11
+(runs/routing.rst) took the database to 276 MB.
+
+Run whole-5 was ``make signoff`` from a clean checkout of commit 647fc3f (decap fill). It was stopped in
+the GDS merge, once the hold swaps of the ECO stage (final-11) were ready to go in, so that the whole run
+would judge the layout with them.
+
+Run whole-6: first whole run to a verdict
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt commit 5a28346 (layout of final-11) from a clean checkout
+with eight layout threads and eight sign-off cores, and ran the whole sign-off in both modes. With the
+smaller database the timing audits of func and shift at SS ran side by side, and the run reached its
+verdict about four hours after the start:
+
+.. code-block:: text
+
+   SIGNOFF PASS d2da: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The checks and the time each ended at, in seconds from the start of the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - lock, size, structure, design, placement, bench
+     - pass (bench 15 of 15)
+     - 0 to 227
+   * - crossings, coverage, equiv
+     - pass (coverage 99.7% of lines and 99.4% of branches)
+     - 434 to 507
+   * - frozen
+     - pass, 6 of 6 items (31 cells swapped by the ECO stage)
+     - 816
+   * - grid, parasitics, electrical (13 of 13), slack (36 of 36), corners, lvs
+     - pass
+     - 1,160 to 1,354
+   * - rtl (7 of 7), power, gatesim (24 of 24)
+     - pass
+     - 1,665 to 2,172
+   * - ir (2 of 2), macros (19 of 19), mutants (90% over all modules, 100% in control logic)
+     - pass
+     - 2,535 to 2,659
+   * - drc (3 of 3)
+     - pass
+     - 2,966
+   * - routing (6 of 6; it waits for the timing audits)
+     - pass
+     - 12,425
+   * - sdc, constrained, exceptions, clocks, goals (5 of 5)
+     - pass
+     - at the end
+   * - antenna, rebuilt, levels, faults, record
+     - not applicable
+     -
+
+Worst slack in sign-off's timing reports, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - TT setup
+     - TT hold
+   * - func
+     - 0.0306
+     - 0.0196
+     - 0.1968
+     - 0.0085
+     - 0.1471
+     - 0.0155
+   * - shift
+     - 0.7878
+     - 0.0196
+     -
+     - 0.0085
+     -
+     -
+
+The hold swaps took hold at FF from +1.2 ps (whole-3) to +8.5 ps; setup at SS stays +30.6 ps. The least
+hold paths at FF lie within 1 ps of each other (doc/integration.rst, Timing margin inside the block).
+
+The project's own checks inside this ``make signoff`` passed for the clock tree (insertion 325.3 ps, skew
+71.3 ps) and the threshold-voltage share (SLVT 7.6%, 29 RVT cells of 196,263), but the scan shift, the
+reset simulation of the final netlist and the proof of the final netlist failed: they could not read the
+RVT scan flops that the ECO stage brings in (the equivalence tool rejected the netlist for an undefined
+module ``SDFHx1_ASAP7_75t_R``). So ``make signoff`` ended with exit 1 although sign-off passed. Commit
+97f43ff gave the simulations the RVT cell models and the equivalence check the RVT timing libraries; on a
+layout build byte for byte that of whole-6 the three then passed (16 chains of 2,590 or 2,591 flops with no
+mismatch and no macro enabled, no control output unknown, the final netlist equivalent to the RTL).
+
+The machine was replaced after this run, and its build folder, its report.json and the run table that
+``--record`` wrote went with it. The figures above were read from its log and timing reports while it
+ran; the static IR figures and the clock figures of its report were not read before it was lost. Run
+whole-7 repeated the run on a later commit to keep a record.
+
+Run whole-7: the record
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt commit b2d648e from a clean checkout on the replaced
+machine, with eight layout threads and eight sign-off cores (``PNR_THREADS=8 FLOW_CPUS=0-7 SIM_CPUS=12-14
+SIGNOFF_CORES=8``). The layout is that of final-11: the same final DEF size, cell counts, clock figures and
+timing. The own checks passed first, and ``make signoff`` ended with exit 0:
+
+.. code-block:: text
+
+   insertion 325.3 ps (limit 350), skew 71.3 ps (limit 80), extracted parasitics
+   PASS: SLVT share 7.6% against a limit of 32%      (LVT 181,297, SLVT 14,937, RVT 29 of 196,263)
+   SCAN SHIFT PASS                                    (16 chains of 2,590 or 2,591 flops, 0 mismatches,
+                                                       0 of 24 macros enabled during shift)
+   RESET X PASS                                       (RTL, and the final netlist)
+   Verdict: EQUIVALENT (exit 0)                       (final netlist against the RTL, scan_en = 0)
+
+The sign-off run started at 14:33 and ended at 17:41 (3 hours 8 minutes); the whole ``make signoff``
+took 3 hours 16 minutes. Excerpt of its log:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 116 s
+   PASS  placement    4 of 4 items passed, 148 s
+   PASS  design       14 of 14 items passed, 150 s
+   PASS  grid         7 of 7 items passed, 210 s
+   PASS  bench        15 of 15 items passed, 212 s
+   PASS  crossings    3 of 3 items passed, 365 s
+   PASS  equiv        6 of 6 items passed, 405 s
+   PASS  coverage     3 of 3 items passed, 406 s
+   PASS  frozen       6 of 6 items passed, 673 s
+   PASS  lvs          7 of 7 items passed, 981 s
+   PASS  electrical   13 of 13 items passed, 1578 s
+   PASS  parasitics   3 of 3 items passed, 1581 s
+   PASS  slack        36 of 36 items passed, 1592 s
+   PASS  corners      11 of 11 items passed, 1592 s
+   PASS  gatesim      24 of 24 items passed, 1608 s
+   PASS  macros       19 of 19 items passed, 1610 s
+   PASS  power        3 of 3 items passed, 1652 s
+   PASS  rtl          7 of 7 items passed, 1951 s
+           note: not a full proof: 156 of 130505 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 2019 s
+           note: survivor 31 (all): rtl/d2da_axi_port.sv:367: bit 1 of a constant inverted in
+           'translated.decerr ? TARGET_DECERR : {1'b0, translated.channel}', in the logic of u_port1.issue_target
+   PASS  drc          3 of 3 items passed, 2306 s
+           note: the deck ran on 190 of the die's 946 windows; --seed draws others
+           note: 181132 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 10287 s
+   PASS  clocks       10 of 10 items passed, 10290 s
+   PASS  constrained  19 of 19 items passed, 10290 s
+           note: timed by set_max_delay alone, with no port budget: rst_n
+   PASS  sdc          20 of 20 items passed, 10294 s
+   PASS  ir           2 of 2 items passed, 10406 s
+   PASS  routing      6 of 6 items passed, 11281 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS d2da: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Worst slack in sign-off's timing reports (timing/MODE/CORNER/setup.rpt and hold.rpt), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - 0.0306
+     - 0.0196
+     - 0.1471
+     - 0.0155
+     - 0.1968
+     - 0.0085
+   * - shift
+     - 0.7878
+     - 0.0196
+     - 0.8199
+     - 0.0155
+     - 0.8383
+     - 0.0085
+
+Other items of its report (build/signoff/full/report.json):
+
+- ir: static drop 2.74% (19.2 mV) on VDD and 2.68% (18.8 mV) on VSS, both at channel 3's replay header
+  macro in the south-east corner, with each rail fed at its ten pin shapes on M9.
+- clocks: clock slew at TT at most 45.5 ps (limit 60); the spread of the 7,319 port registers' clock
+  arrival 31.7 ps at SS, 24.9 at TT and 21.2 at FF (limit 44.45 ps in func).
+- frozen: 31 cells resized by the ECO stage, none added, removed or moved, no net rerouted.
+- drc: 0 violations over 258 rules on 190 of the 946 windows; lvs: 0 shorts, 0 of 206,360 nets open.
+- power: 260 mW at TT on the workload test (131 mW of it in the macros, 3.6 mW leakage).
+
+The audits of func and shift at SS ran side by side from about 15:00 to 17:25; routing, ir and the checks
+that read the audits waited for them. ``--record`` wrote runs/signoff.csv, committed with this record, so
+that later runs judge ``record`` against these figures.
