@@ -71,7 +71,7 @@ Timing margin inside the block
 ------------------------------
 
 On the layout of run final-11, sign-off's timing on extracted wires gives setup +30.6 ps at SS in function
-mode, and hold +19.6 ps at SS and +8.5 ps at FF in both modes (run whole-6). The layout's ECO stage swaps
+mode, and hold +19.6 ps at SS and +8.5 ps at FF in both modes (runs whole-6 and whole-7). The layout's ECO stage swaps
 cells on hold paths at FF to a slower flavour of the same footprint until the flow's own timing reads at
 least 12 ps there; before that step the least hold at FF was +1.2 ps (run whole-3). The least hold slacks at
 FF now lie within 1 ps of each other, on input paths from ``ahb_haddr``, ``axi0_wdata`` and ``scan_in``, on

@@ -15,39 +15,30 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 
 ## Status
 
-The block is not signed off yet. It reaches GDS from a clean checkout, and every sign-off check that has
-judged the current layout passes, except `frozen`, which is a tool row. Layout figures below come from
-commit 9438439 (run final-10), whose layout later commits leave unchanged; sign-off figures come from run
-whole-3, a whole run on a clean checkout of commit 377773a with the same layout (runs/signoff-whole.rst).
+The block is signed off: run whole-7, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+b2d648e, ended with `SIGNOFF PASS d2da: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record`, and the project's own checks in the same run passed (runs/signoff-whole.rst). Its layout is that
+of run final-11 (commit 5a28346), which later commits leave unchanged: decap fill before detailed routing
+and 31 hold swaps at the ECO stage. The figures below come from whole-7 unless a row names another run; the
+run's table is runs/signoff.csv, written by `--record`. Run whole-6, on a clean checkout of 5a28346, had
+already passed sign-off on the same layout, but its own checks of the final netlist failed for want of the
+RVT cell models that commit 97f43ff added, and its records were lost with the machine it ran on.
 
-Run whole-3 passed lock, size, design, structure, bench, coverage, equiv, rtl, mutants, crossings,
-gatesim, lvs, placement, grid, drc, electrical, parasitics, slack, corners and power: setup and hold are
-met in both modes at SS and FF on extracted wires (setup +30.6 ps at SS, hold +14.3 ps at SS and +1.2 ps
-at FF). The rtl check passes with the register block's window registers listed under `retimed`, as the
-synthesis tool's notes advise for registers that the equivalence tool proves.
-
-The whole run cannot end inside a working session. Its timing audit, which sdc, constrained, exceptions
-and clocks wait for, took 2 hours 25 minutes for shift at SS on the final netlist, runs one mode at a time
-and holds back the run's other jobs, so a whole run needs about 6.5 hours; whole-3 was stopped after 3
-hours 47 minutes. The checks it left are listed in `signoff/pending` as tool rows, each with what stands
-in: the CI's early run judges sdc, constrained and exceptions on the placed design with the same SDC, and
-`make clock-report` measures insertion and skew. A separate `--only` run on the same layout (rest-2)
-passed macros, routing and ir (2.74% on VDD and 2.68% on VSS), and goals passed with the bench (run
-goals-1); levels and faults have nothing to judge.
+Setup and hold are met in both modes at SS, TT and FF on extracted wires: setup +30.6 ps at SS in function
+mode, hold +19.6 ps at SS and +8.5 ps at FF. The rtl check passes with the register block's window
+registers listed under `retimed`, as the synthesis tool's notes advise for registers that the equivalence
+tool proves; 156 of its 130,505 compare points rest on 20,000 random cycles rather than a proof.
 
 Open items:
 
-- Sign-off `frozen`: a tool row. The check stops when the ECO stage swaps no cell, as in this layout,
-  since the final layout then equals its start.
-- Sign-off `sdc`, `constrained`, `exceptions` and `clocks` on the final layout, and a whole run's
-  verdict and `record`: not reached inside a session, as above.
-  Not covered by the stand-ins: the clock-pin slew at TT and the spread of the port registers' clock
-  arrival.
-- Global route: one gcell edge two tracks over the adjusted capacity, with free tracks; routing is clean.
-  Moving the tracker 2.16 um higher cleared that spot but left another (trial stack-1, runs/routing.rst).
-- Hold at FF is met by 1.2 ps inside channel 1; a larger flow margin did not carry through to the routed
-  database (trial hold-1), so the next step is hold repair at the ECO stage (doc/integration.rst, Timing
-  margin inside the block).
+- Global route: one gcell edge two tracks over the adjusted capacity, with free tracks, listed in
+  `signoff/pending`; detailed routing ends with no violation. Moving the tracker 2.16 um higher cleared
+  that spot but left another (trial stack-1), and closing the slits beside it changed nothing (trial
+  slit-1, runs/routing.rst).
+- Mutants: one survivor over all modules (number 31, the DECERR target code of port 1 changed from 4 to 6),
+  which no channel uses either, so that the two designs behave alike at the ports (runs/crossbar-order.rst).
+- Hold at FF is met by 8.5 ps; a top that times the block flat may read a few picoseconds less
+  (doc/integration.rst, Timing margin inside the block).
 - Not covered by any check: on a scanned netlist the synchronous reset acts only about four edges after
   `scan_en` falls, and a table write to a random entry is possible in those edges.
 
@@ -69,22 +60,23 @@ layout flow now holds fixed.
 | request latency, every port-to-channel pair | 10 cycles or less, all equal | 8 on all 16 pairs | bench run `latency` |
 | replay latency, NAK to first replayed flit | 10 cycles or less | 6 | bench run `replay`; link model |
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | -45 ps or better (5% of 889 ps) | 0.0 ps WNS | run final-10, placement stage |
-| setup and hold slack, routed, extracted, both modes, SS and FF | no violation | met, 36 of 36 items | sign-off `slack`, run whole-3 |
-| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 325.3 ps | `make clock-report`, run final-10 |
-| clock skew, same pins | 80 ps or less | 71.3 ps | `make clock-report`, run final-10 |
-| SLVT share of cells | 32% or less | 7.6% of 196,263 cells | `make vt-share`, run final-10 |
+| setup and hold slack, routed, extracted, both modes, SS and FF | no violation | met, 36 of 36 items: setup +30.6 ps at SS, hold +19.6 ps at SS and +8.5 ps at FF | sign-off `slack`, run whole-7 |
+| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 325.3 ps | `make clock-report`, run whole-7 |
+| clock skew, same pins | 80 ps or less | 71.3 ps | `make clock-report`, run whole-7 |
+| SLVT share of cells | 32% or less | 7.6% of 196,263 cells (29 RVT) | `make vt-share`, run whole-7 |
 | cells in the synthesized netlist | 144,000 or fewer (1.5 x 96,000) | 131,512 (41,445 flops) | `make synth`, run synth-4 |
 | outline | 2:1 rectangle, 53% utilization at the start | 428.76 x 214.38 um die, 52.93% with scan flops | `make check-floorplan` |
-| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; pin list in channel order | `make check-floorplan`, `make handoff`, run final-10 |
-| global route overflow | none | 1 gcell edge two tracks over the adjusted capacity, with free tracks (open) | run final-10, runs/routing.rst |
-| router DRC | none | 0 violations, no ECO swap needed | run final-10 |
-| equivalence to the RTL | proved | placed and final netlists proved | `make equiv`; `make signoff` for the final netlist |
-| scan chains of the routed netlist | 16, every flop | 16 chains of 2,590 or 2,591 flops, no mismatch, no macro enable during shift | `make scan-shift`, run final-10 (in `make signoff` of whole-3) |
-| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x`, run final-10 (in `make signoff` of whole-3) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants`, run whole-3 |
-| line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches | sign-off `coverage`, run whole-3 |
-| static IR drop | 3% per rail | 2.74% VDD, 2.68% VSS | sign-off `ir`, run rest-2 (on the layout of final-10) |
-| DRC and LVS | no error beyond a stock block's | passed, no error beyond a stock block's rules | sign-off `drc` and `lvs`, run whole-3 |
+| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; pin list in channel order | `make check-floorplan`, `make handoff`, run whole-7 |
+| global route overflow | none | 1 gcell edge two tracks over the adjusted capacity, with free tracks (open) | run final-11, runs/routing.rst |
+| router DRC | none | 0 violations; the ECO stage's 31 hold swaps keep each footprint | run final-11; sign-off `routing`, run whole-7 |
+| equivalence to the RTL | proved | placed and final netlists proved | `make equiv` in CI; `make signoff` of whole-7 for the final netlist |
+| scan chains of the routed netlist | 16, every flop | 16 chains of 2,590 or 2,591 flops, no mismatch, no macro enable during shift | `make scan-shift` in `make signoff` of whole-7 |
+| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` in `make signoff` of whole-7 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (one survivor, listed above) | sign-off `mutants`, run whole-7 |
+| line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches | sign-off `coverage`, run whole-7 |
+| static IR drop | 3% per rail | 2.74% VDD, 2.68% VSS | sign-off `ir`, run whole-7 |
+| DRC and LVS | no error beyond a stock block's | passed: 0 violations, 0 shorts, 0 of 206,360 nets open | sign-off `drc` and `lvs`, run whole-7 |
+| clock slew and port register clock spread | 60 ps; 44.45 ps in func | 45.5 ps at TT; 31.7 ps at SS | sign-off `clocks`, run whole-7 |
 
 ## Use
 
@@ -101,8 +93,9 @@ about 40 minutes on 15 cores (a clean checkout took 40.5 minutes beside other ru
 its ECO stage, the GDS and the hand-off views. It then runs the project's own checks (the clock and
 threshold-voltage reports, the scan shift and reset simulations of the final netlist, and the proof that the
 final netlist equals the RTL) and the whole sign-off in both modes, and fails at the end if any of them
-failed. On 15 cores the layout takes about 10 minutes. The sign-off run needs about 6.5 hours and up to
-22 GB of memory, most of it in the timing audit (run whole-3). `make handoff` alone
+failed. On 15 cores the layout takes about 10 minutes. The sign-off run took 3 hours 8 minutes in run whole-7
+with eight cores, most of it in the timing audit of the two modes, which run side by side; the machine had
+up to about 35 GB of memory in use. `make handoff` alone
 writes the views for integration, and `make model` runs the link protocol models (outside CI).
 
 The project needs the tools installed on the machine: the sign-off command `signoff`, Verilator, Yosys,
