@@ -35,8 +35,11 @@ Open items:
   `signoff/pending`; detailed routing ends with no violation. Moving the tracker 2.16 um higher cleared
   that spot but left another (trial stack-1), and closing the slits beside it changed nothing (trial
   slit-1, runs/routing.rst).
-- Mutants: one survivor over all modules (number 31, the DECERR target code of port 1 changed from 4 to 6),
-  which no channel uses either, so that the two designs behave alike at the ports (runs/crossbar-order.rst).
+- Mutants: one survivor over all modules (number 31, port 1's DECERR target code changed from 4 to 6 in
+  rtl/d2da_axi_port.sv). The code is only stored in the ID bucket's target register and compared for
+  equality with later targets, and 6 differs from the channel codes 0 to 3 as 4 does, so by reading of the
+  code the mutant behaves alike at the ports and no test can catch it; this is not proved by a tool
+  (runs/crossbar-order.rst).
 - Hold at FF is met by 8.5 ps; a top that times the block flat may read a few picoseconds less
   (doc/integration.rst, Timing margin inside the block).
 - Not covered by any check: on a scanned netlist the synchronous reset acts only about four edges after
