@@ -40,7 +40,14 @@ $(SIM_BUILD)/scan_chains.svh: $(SCAN_NETLIST) tests/scan_chains.py
 	rm -f $@
 	python3 tests/scan_chains.py $(SCAN_NETLIST) --include $@ --report $(SIM_BUILD)/scan_chains.txt
 
+# The reset synchronizer's flops are on the chains, so most random loads leave one of them
+# asserting reset, and the block then resets itself after shift whatever rst_n does. The
+# seed is one whose load leaves them all released, so that the test-mode exit depends on
+# rst_n alone (seeds 1 to 37 pass even with rst_n released before scan_en falls).
+SCAN_SEED ?= 38
+
 .PHONY: scan-shift
+scan-shift: SIM_SEED = $(SCAN_SEED)
 scan-shift: $(SCAN_SHIFT_FILES) $(SIM_BUILD)/scan_chains.svh tests/d2da_ports.svh
 	printf '%s\n' +incdir+tests +incdir+$(SIM_BUILD) -nospecify $(SCAN_SHIFT_FILES) > $(SIM_BUILD)/scan_shift.f
 	set -o pipefail; $(POPPY) -f $(SIM_BUILD)/scan_shift.f --top scan_shift_tb 2>&1 | tee $(SIM_BUILD)/scan_shift.log

@@ -1,6 +1,7 @@
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_CPUS ?= 0-14
 
 SYNTH_TOP ?= d2da
 SYNTH_THREADS ?= 8
@@ -44,7 +45,7 @@ $(SYNTH_DIR)/d2da_synth.v: $(RTL_FILES) $(SYNTH_SDC) $(SDC_PARTS) tools/synth.tc
 	set -o pipefail; \
 	  SYNTH_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  CELL_LIBS="$(CELL_LIBS)" DRIVER_LIBS="$(DRIVER_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	  gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	  taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 flow/count_cells.py $@ --top $(SYNTH_TOP) --liberty $(ALL_LIBS) \
 	  | tee $(SYNTH_DIR)/cell_count.txt
 
@@ -67,7 +68,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/d2da_synth.v tools/eqcheck/d2da.yaml
 	test -f $(SYNTH_DIR)/hints/hints.lec
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	set -o pipefail; gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(ALL_LIBS)) \
+	set -o pipefail; taskset -c $(EQUIV_CPUS) gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(ALL_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  2>&1 | tee $(EQUIV_DIR)/ref.log
 	perl -0pe '$(REMOVE_SCAN_OUT)' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
@@ -75,4 +76,4 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/d2da_synth.v tools/eqcheck/d2da.yaml
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	sed "s|LIBERTY_FILES|$(LIBERTY_LIST)|" \
 	  tools/eqcheck/d2da.yaml > $(EQUIV_DIR)/d2da.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config d2da.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && taskset -c $(EQUIV_CPUS) eqcheck --config d2da.yaml
