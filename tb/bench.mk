@@ -5,11 +5,13 @@ BENCH_TB := tb/d2da_ref_pkg.sv tb/d2da_remote.sv tb/d2da_tb.sv
 BENCH_RUNS := test=workload test=latency test=replay test=random,seed=1 test=random,seed=2 \
               test=order test=map test=credit test=reset test=start test=windows test=backlog,order
 BENCH_PERIOD_NS := 0.889
+BENCH_JOBS ?= 8
 
 .PHONY: bench
 
 $(BENCH_BUILD)/obj/Vd2da_tb: $(BENCH_RTL) $(BENCH_TB)
-	verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 1000 --top-module d2da_tb \
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 1000 --top-module d2da_tb \
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_TB)
 
 # A run passes when its last line, apart from the simulator's own report, is BENCH PASS.
@@ -25,6 +27,6 @@ bench: $(BENCH_BUILD)/obj/Vd2da_tb
 	    echo "$$run: FAIL, see $$log"; \
 	    failed=1; \
 	  fi; \
-	  grep '^FIGURE' $$log || true; \
+	  grep -e '^FIGURE' -e '^LATENCY' $$log || true; \
 	done; \
 	exit $$failed

@@ -501,12 +501,14 @@ module d2da_tb;
   longint     replay_nak_cycle [CHANNELS];
   int         replay_samples [CHANNELS];
   int         replay_latency_max = -1;
+  int         replay_latency_by_channel [CHANNELS] = '{default: -1};
   bit         probing = 0;
 
   typedef struct {
     logic [2:0]  kind;
     logic [47:0] addr;
     longint      taken;
+    int          port;
   } probe_t;
 
   probe_t     probes [CHANNELS][$];
@@ -519,6 +521,7 @@ module d2da_tb;
   int         request_latency_min = 1 << 30;
   int         request_latency_max = -1;
   int         request_latency_samples = 0;
+  int         request_latency_by_pair [PORTS][CHANNELS] = '{default: '{default: -1}};   // slower of the read and the write
 
   // DATA OF WRITES
   function automatic logic [255:0] write_data(input int serial, input int beat);
@@ -743,7 +746,7 @@ module d2da_tb;
     if (!t.translation.decerr) begin
       expected_ar[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
       if (probing) begin
-        probes[t.translation.channel].push_back('{KIND_AR, t.translation.remote_addr, cycle});
+        probes[t.translation.channel].push_back('{KIND_AR, t.translation.remote_addr, cycle, p});
       end
     end
   endfunction
@@ -762,7 +765,7 @@ module d2da_tb;
     if (!t.translation.decerr) begin
       expected_aw[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
       if (probing) begin
-        probes[t.translation.channel].push_back('{KIND_AW, t.translation.remote_addr, cycle});
+        probes[t.translation.channel].push_back('{KIND_AW, t.translation.remote_addr, cycle, p});
       end
     end
   endfunction
@@ -1213,6 +1216,9 @@ module d2da_tb;
       if (latency > replay_latency_max) begin
         replay_latency_max = latency;
       end
+      if (latency > replay_latency_by_channel[c]) begin
+        replay_latency_by_channel[c] = latency;
+      end
       if (latency > 10) begin
         fail($sformatf("channel %0d: replay latency %0d cycles", c, latency));
       end
@@ -1234,6 +1240,9 @@ module d2da_tb;
         end
         if (latency > request_latency_max) begin
           request_latency_max = latency;
+        end
+        if (latency > request_latency_by_pair[probe.port][c]) begin
+          request_latency_by_pair[probe.port][c] = latency;
         end
       end
     end
@@ -1750,6 +1759,15 @@ module d2da_tb;
       end
     end
     probing = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (request_latency_by_pair[p][c] < 0) begin
+          fail($sformatf("latency: no request from port %0d seen on channel %0d", p, c));
+        end else begin
+          $display("LATENCY request port %0d channel %0d: %0d cycles", p, c, request_latency_by_pair[p][c]);
+        end
+      end
+    end
     $display("FIGURE request_latency_min_cycles %0d", request_latency_min);
     $display("FIGURE request_latency_max_cycles %0d", request_latency_max);
     if (request_latency_samples != 32) begin
@@ -1900,6 +1918,13 @@ module d2da_tb;
     end
     check_remote_drained("corrupted idle flits");
 
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (replay_latency_by_channel[c] < 0) begin
+        fail($sformatf("replay: no replay latency measured on channel %0d", c));
+      end else begin
+        $display("LATENCY replay channel %0d: %0d cycles", c, replay_latency_by_channel[c]);
+      end
+    end
     $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
     if (replay_latency_max < 0) begin
       fail("no replay latency was measured");
