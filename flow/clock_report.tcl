@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
+# A routed database reads the parasitics extracted from its DEF, a placed one
+# is estimated.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -21,9 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef [file join $build_dir [file rootname [file tail $database]]_clock.spef]
-  write_spef $spef
+  set spef [file rootname $database].spef
+  if {![file exists $spef]} {
+    stop "no parasitics $spef for the routed database"
+  }
   read_spef $spef
 } else {
   set_wire_rc -clock -layer $clock_wire_layer

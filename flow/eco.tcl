@@ -8,18 +8,16 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/d2da_eco_before.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/d2da_eco_before.spef
+  read_spef -corner $corner $build_dir/d2da_route.spef
 }
 report_corner_summary d2da_eco_before
 report_checks -path_delay max -scenes ss -group_path_count 5 > $build_dir/d2da_eco_before_paths.rpt
 
 # THRESHOLD SWAPS ON LATE PATHS
 # Only cells of the same footprint change flavour, so the routed wires stay as
-# they are. Extraction drops the router's patches from this database, so the
-# swaps are written out and made on a fresh copy of the routed database.
+# they are. The swaps are written out and made on a fresh copy of the routed
+# database.
 set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -29,11 +27,11 @@ repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $eco_
 report_corner_summary d2da_eco_swapped
 
 # THRESHOLD SWAPS ON EARLY PATHS
-# Sign-off read hold at FF 3.5 ps below this extracted timing (whole-3: 1.2 ps
-# against 4.7 ps), and a top that times the block flat reads some picoseconds
-# less again. On each hold path at FF under the margin, the cell nearest the
-# launch that keeps the setup reserve at SS takes the next slower flavour of
-# its footprint (SLVT to LVT, LVT to RVT); then the paths are read again.
+# The margin is read on the same extraction as sign-off's, and a top that
+# times the block flat reads some picoseconds less. On each hold path at FF
+# under the margin, the cell nearest the launch that keeps the setup reserve
+# at SS takes the next slower flavour of its footprint (SLVT to LVT, LVT to
+# RVT); then the paths are read again.
 set eco_hold_margin 12
 set eco_hold_setup_reserve 60
 set eco_hold_rounds 6

@@ -15,20 +15,6 @@ foreach net [list $supply_net $ground_net] {
 }
 
 # VIEWS
-# Written before extraction, which drops the router's patches.
 save_stage d2da_final
 set physical_only [concat $tap_master $fill_cells]
 write_verilog -remove_cells $physical_only $build_dir/d2da_final.v
-
-# TIMING ON EXTRACTED WIRES
-# ASAP7 has one set of extraction rules, so both corners share the parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/d2da_final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/d2da_final.spef
-}
-report_corner_summary d2da_final
-report_checks -path_delay max -scenes ss -group_path_count 5 > $build_dir/d2da_final_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 > $build_dir/d2da_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/d2da_final_electrical.rpt
-report_design_area

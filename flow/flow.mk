@@ -8,6 +8,7 @@ LAYOUT_VIEWER ?= openroad
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC)
 RUN_PNR = set -o pipefail; $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR)
+RUN_PNR_CORNER = set -o pipefail; $(FLOW_ENV) TIMING_CORNER=$* taskset -c $(FLOW_CPUS) $(PNR)
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -154,12 +155,24 @@ $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def &: $(FLOW_BUILD)/d2da_
 	rm -f $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.def
 	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_route.log
 
+# EXTRACTION
+# The stages that time extracted wires read the open extractor's parasitics of
+# the routed DEF, which are the ones that sign-off reads (runs/hold-margin.rst).
+EXTRACTOR ?= openroad
+EXTRACT = set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) EXTRACT_DEF=$< EXTRACT_SPEF=$@.new \
+  taskset -c $(FLOW_CPUS) $(EXTRACTOR) -threads $(PNR_THREADS) -no_splash -exit flow/extract.tcl
+
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.def flow/extract.tcl flow/settings.tcl
+	rm -f $@
+	$(EXTRACT) 2>&1 | tee $(FLOW_BUILD)/$*_extract.log
+	mv $@.new $@
+
 # ECO
 # Threshold swaps on the routed database for the last setup misses on
 # extracted wires. The first script picks them, the second makes them on a
 # clean copy of the routed database.
-ECO_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flow/corners.tcl flow/eco.tcl \
-  flow/eco_apply.tcl
+ECO_INPUTS = $(FLOW_BUILD)/d2da_route.odb $(FLOW_BUILD)/d2da_route.spef $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
+  flow/corners.tcl flow/eco.tcl flow/eco_apply.tcl
 
 $(FLOW_BUILD)/d2da_eco.hash: $(ECO_INPUTS) flow-force
 	$(call hash_inputs,$(ECO_INPUTS))
@@ -175,11 +188,17 @@ FINAL_INPUTS = $(FLOW_BUILD)/d2da_eco.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) flo
 $(FLOW_BUILD)/d2da_final.hash: $(FINAL_INPUTS) flow-force
 	$(call hash_inputs,$(FINAL_INPUTS))
 
-FINAL_OUTPUTS = $(addprefix $(FLOW_BUILD)/d2da_final.,odb def v spef)
+FINAL_OUTPUTS = $(addprefix $(FLOW_BUILD)/d2da_final.,odb def v)
 
 $(FINAL_OUTPUTS) &: $(FLOW_BUILD)/d2da_final.hash
 	rm -f $(FINAL_OUTPUTS)
 	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_final.log
+
+$(FLOW_BUILD)/d2da_final_timing_%.txt: $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.spef flow/final_timing.tcl \
+    $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+	rm -f $@
+	$(RUN_PNR_CORNER) flow/final_timing.tcl 2>&1 | tee $(FLOW_BUILD)/d2da_final_timing_$*.log
+	test -s $@
 
 # GDS
 GDS_PYTHON ?= $(PYTHON_EXE)
@@ -212,6 +231,8 @@ $(FLOW_BUILD)/%_clock.txt: $(FLOW_BUILD)/%.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS
 	  taskset -c $(FLOW_CPUS) $(PNR) flow/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/$*_clock.log
 	mv $@.new $@
 
+$(FLOW_BUILD)/d2da_final_clock.txt: $(FLOW_BUILD)/d2da_final.spef
+
 $(FLOW_BUILD)/d2da_final_vt.txt: $(FLOW_BUILD)/d2da_final.def flow/vt_share.py
 	set -o pipefail; $(FLOW_PYTHON) flow/vt_share.py $(FLOW_BUILD)/d2da_final.def | tee $@.new
 	mv $@.new $@
@@ -220,7 +241,7 @@ $(FLOW_BUILD)/d2da_final_vt.txt: $(FLOW_BUILD)/d2da_final.def flow/vt_share.py
 cts: $(FLOW_BUILD)/d2da_cts.odb
 route: $(FLOW_BUILD)/d2da_route.odb
 eco: $(FLOW_BUILD)/d2da_eco.odb
-final: $(FLOW_BUILD)/d2da_final.odb
+final: $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final_timing_ss.txt $(FLOW_BUILD)/d2da_final_timing_ff.txt
 gds: $(FLOW_BUILD)/d2da_final.gds
 layout-final: $(FLOW_BUILD)/d2da_final.png
 clock-report-cts: $(FLOW_BUILD)/d2da_cts_clock.txt
