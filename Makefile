@@ -12,19 +12,37 @@ include tools/sim.mk
 include tools/pnr.mk
 include flow/flow.mk
 include tb/bench.mk
+include tools/bench_netlist.mk
 include model/model.mk
 
 # SIGN-OFF CHECKS
 .PHONY: check-function early ci signoff
 
+# Each run of the sign-off command can be held to a CPU set, so that runs side by side keep apart.
+SIGNOFF_CPUS ?= 0-14
+EARLY_CPUS ?= $(SIGNOFF_CPUS)
+EARLY_CORES ?= $(SIGNOFF_CORES)
+
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+	taskset -c $(EARLY_CPUS) signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/d2da_placed.def \
+	  -j $(EARLY_CORES) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: check-function place check-floorplan equiv scan-shift reset-x early
+# The function checks run beside synthesis and placement, and the checks of the placed design
+# beside each other once it exists. The CPU sets fit 15 cores.
+CI_JOBS ?= 6
+CI_SETS ?= FLOW_CPUS=0-7 PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_CPUS=8-12 SIGNOFF_CORES=5 \
+  EARLY_CPUS=0-3 EARLY_CORES=4 EQUIV_CPUS=4-7 SIM_CPUS=13-14 SIM_THREADS=2
+
+ci:
+	$(MAKE) -j $(CI_JOBS) $(CI_SETS) ci-parts
+
+.PHONY: ci-parts
+ci-parts: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
 # The project's own checks on the final build, then the whole sign-off. A failing
@@ -33,6 +51,7 @@ ci: check-function place check-floorplan equiv scan-shift reset-x early
 # can't follow the register block's synthesis (see the retimed entry of signoff/d2da.toml).
 OWN_CHECKS = clock-report vt-share \
   'scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v' \
+  'bench-netlist BENCH_NETLIST=$(BUILD)/flow/d2da_final.v' \
   'equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final'
 
 signoff: final gds handoff
