@@ -39,6 +39,27 @@ Clock and reset
   falling, so ``clk`` must run during reset. Both adapters of a link must be reset together: a reset of one side
   alone is a fatal link error on the other.
 
+Test-mode exit
+--------------
+
+The reset synchronizer and the reset distribution flops are on the scan chains, so after a shift they
+hold whatever was shifted in, and for the first four clock edges after ``scan_en`` falls the logic runs
+on shifted state. A window or table write to a random entry is possible in those edges. The die's test
+controller must therefore leave test mode in this order:
+
+1. Drive ``rst_n`` low at least one clock cycle before ``scan_en`` falls.
+2. Lower ``scan_en``.
+3. Keep ``rst_n`` low for at least 8 clock cycles after ``scan_en`` falls. The reset reaches the logic
+   at the fifth edge, and the rest is margin for the asynchronous release.
+4. Release ``rst_n``. The block leaves reset about five edges later.
+5. Program the address windows and translation tables again. The sequence clears every window enable
+   and every table valid bit, but not the table SRAMs or the window base registers.
+
+The scan shift simulation of the final netlist (``make scan-shift``) follows this sequence after a
+shift of random data and reads every window and table entry over AHB-Lite: all read as unwritten,
+and no control output is unknown. With ``rst_n`` released before ``scan_en`` falls, the same
+simulation finds windows enabled and table entries valid.
+
 Port budgets
 ------------
 
