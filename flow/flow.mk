@@ -252,6 +252,8 @@ vt-share: $(FLOW_BUILD)/d2da_final_vt.txt
 HANDOFF_DIR ?= $(BUILD)/handoff
 VIEWS_SDC ?= constraints/d2da_views.sdc
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(VIEWS_SDC)
+HANDOFF_MODES = func shift
+STA ?= sta
 
 $(HANDOFF_DIR)/d2da.lef: $(FLOW_BUILD)/d2da_final.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
@@ -267,11 +269,46 @@ $(HANDOFF_DIR)/d2da_pins.csv: $(FLOW_BUILD)/d2da_final.def flow/pin_order.py
 	mkdir -p $(HANDOFF_DIR)
 	$(FLOW_PYTHON) flow/pin_order.py --def $< --out $@
 
+$(addprefix $(HANDOFF_DIR)/d2da.,gds v spef): $(HANDOFF_DIR)/d2da.%: $(FLOW_BUILD)/d2da_final.%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# CONSTRAINTS BY MODE
+# Each mode is read as sign-off reads it and written back as plain SDC, with the
+# port budgets' reference resolved, because the I/O die team has no sign-off
+# helpers.
+HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/d2da_%.sdc)
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/d2da_%.sdc: $(FLOW_BUILD)/d2da_final.odb $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
+    flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; HANDOFF_MODE=$* MODE_SDC=constraints/d2da_$*.sdc $(HANDOFF_ENV) \
+	  taskset -c $(FLOW_CPUS) $(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$*.log
+
+# TIMING OF THE DELIVERED VIEWS
+# The open timer runs in the hand-off folder and reads the kit's slow libraries
+# and the delivered netlist, parasitics and constraints, nothing else.
+HANDOFF_STA = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/d2da_sta_%.txt)
+
+$(HANDOFF_STA): $(HANDOFF_DIR)/d2da_sta_%.txt: $(HANDOFF_DIR)/d2da.v $(HANDOFF_DIR)/d2da.spef \
+    $(HANDOFF_DIR)/d2da_%.sdc flow/handoff_sta.tcl
+	rm -f $@
+	cd $(HANDOFF_DIR) && STA_MODE=$* PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  taskset -c $(FLOW_CPUS) $(STA) -no_init -no_splash -exit $(abspath flow/handoff_sta.tcl)
+	test -s $@
+
+$(HANDOFF_DIR)/d2da_sta.txt: $(HANDOFF_STA)
+	cat $^ > $@.new
+	mv $@.new $@
+
+# ABSTRACT AGAINST LAYOUT
+$(HANDOFF_DIR)/d2da_abstract.txt: $(HANDOFF_DIR)/d2da.lef $(FLOW_BUILD)/d2da_final.def flow/check_abstract.py
+	set -o pipefail; taskset -c $(FLOW_CPUS) $(FLOW_PYTHON) flow/check_abstract.py --lef $(HANDOFF_DIR)/d2da.lef \
+	  --def $(FLOW_BUILD)/d2da_final.def | tee $@.new
+	mv $@.new $@
+
+# Copies of the sourcing constraint files from earlier hand-offs are removed.
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/d2da_final.gds $(HANDOFF_DIR)/d2da.lef $(HANDOFF_DIR)/d2da_ss.lib $(HANDOFF_DIR)/d2da_ff.lib \
-    $(HANDOFF_DIR)/d2da_pins.csv
-	cp $(FLOW_BUILD)/d2da_final.gds $(HANDOFF_DIR)/d2da.gds
-	cp $(FLOW_BUILD)/d2da_final.v $(HANDOFF_DIR)/d2da.v
-	cp $(FLOW_BUILD)/d2da_final.spef $(HANDOFF_DIR)/d2da.spef
-	cp constraints/d2da_func.sdc constraints/d2da_shift.sdc constraints/d2da_common.sdc constraints/d2da_ports.sdc \
-	  $(HANDOFF_DIR)
+handoff: $(addprefix $(HANDOFF_DIR)/d2da.,gds v spef lef) $(HANDOFF_DIR)/d2da_ss.lib $(HANDOFF_DIR)/d2da_ff.lib \
+    $(HANDOFF_DIR)/d2da_pins.csv $(HANDOFF_SDC) $(HANDOFF_DIR)/d2da_sta.txt $(HANDOFF_DIR)/d2da_abstract.txt
+	rm -f $(HANDOFF_DIR)/d2da_common.sdc $(HANDOFF_DIR)/d2da_ports.sdc
