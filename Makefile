@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/report.mk
 include tb/bench.mk
 include tools/bench_netlist.mk
 include model/model.mk
@@ -54,7 +55,7 @@ OWN_CHECKS = clock-report vt-share \
   'bench-netlist BENCH_NETLIST=$(BUILD)/flow/d2da_final.v' \
   'equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final'
 
-signoff: final gds handoff
+signoff: final gds handoff handoff-report
 	@failed=; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed [$$check]"; \
