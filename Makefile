@@ -46,16 +46,16 @@ ci:
 ci-parts: check-function place check-floorplan equiv scan-shift reset-x early
 
 # FULL RUN
-# The project's own checks on the final build, then the whole sign-off. A failing
-# own check does not stop the sign-off run; the target fails at the end instead.
+# The hand-off views and the project's own checks on the final build, then the whole
+# sign-off. A failing step does not stop the sign-off run; the target fails at the end instead.
 # The equivalence of the final netlist to the RTL backs sign-off's rtl check, which
 # can't follow the register block's synthesis (see the retimed entry of signoff/d2da.toml).
-OWN_CHECKS = clock-report vt-share \
+OWN_CHECKS = handoff handoff-report clock-report vt-share \
   'scan-shift reset-x SCAN_NETLIST=$(BUILD)/flow/d2da_final.v' \
   'bench-netlist BENCH_NETLIST=$(BUILD)/flow/d2da_final.v' \
   'equiv EQUIV_NETLIST=$(BUILD)/flow/d2da_final.v EQUIV_DIR=$(BUILD)/equiv-final'
 
-signoff: final gds handoff handoff-report
+signoff: final gds
 	@failed=; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed [$$check]"; \

@@ -84,7 +84,18 @@ foreach name $drivers {
   set name [string trim $name]
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    stop "unannotated driver $name not found in the netlist"
+    # An input port that the logic never reads (AHB-Lite burst and protection)
+    # drives no wire either.
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+      stop "unannotated driver $name not found in the netlist"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+    if {[llength $loads]} {
+      stop "unannotated input port $name has [llength $loads] loads"
+    }
+    dict incr dangling "unread input port"
+    continue
   }
   set net [get_nets -quiet -of_objects $pin]
   if {$net ni {"" NULL}} {

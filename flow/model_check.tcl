@@ -230,7 +230,7 @@ if {$step ne "model"} {
 }
 
 # MODEL TOP
-set model_dir $::env(MODEL_DIR)
+set model_dir $::env(TIMING_VIEWS_DIR)
 set flat_lines [split [read_text $work_dir/flat_$corner.txt] "\n"]
 set reference_line [lsearch -inline -index 0 $flat_lines reference]
 if {[llength $reference_line] != 4} {

@@ -1,9 +1,9 @@
 # HAND-OFF REPORTS
-# MODEL_DIR holds the timing views under test, which are the hand-off's own unless it is set.
-MODEL_DIR ?= $(HANDOFF_DIR)
-MODEL_CHECK_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(VIEWS_SDC) MODEL_DIR=$(MODEL_DIR)
-MODEL_CHECK_INPUTS = $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.spef $(MODEL_DIR)/d2da.lef \
-  $(MODEL_DIR)/d2da_ss.lib $(MODEL_DIR)/d2da_ff.lib flow/settings.tcl flow/model_check.tcl $(FLOW_CONSTRAINTS)
+# TIMING_VIEWS_DIR holds the timing views under test, which are the hand-off's own unless it is set.
+TIMING_VIEWS_DIR ?= $(HANDOFF_DIR)
+MODEL_CHECK_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(VIEWS_SDC) TIMING_VIEWS_DIR=$(TIMING_VIEWS_DIR)
+MODEL_CHECK_INPUTS = $(FLOW_BUILD)/d2da_final.odb $(FLOW_BUILD)/d2da_final.spef $(TIMING_VIEWS_DIR)/d2da.lef \
+  $(TIMING_VIEWS_DIR)/d2da_ss.lib $(TIMING_VIEWS_DIR)/d2da_ff.lib flow/settings.tcl flow/model_check.tcl $(FLOW_CONSTRAINTS)
 
 $(HANDOFF_DIR)/d2da_model_check.txt: $(MODEL_CHECK_INPUTS)
 	rm -rf $@ $(HANDOFF_DIR)/model_check
