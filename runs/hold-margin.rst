@@ -115,4 +115,8 @@ tool. It was not found. The flow's final figure is now 1.5 ps below sign-off's, 
 above. The ECO stage's own figure still reads port paths high, because it needs both corners in one
 session to keep the setup reserve at SS.
 
+Run whole-8, ``make signoff`` on a clean checkout of e516a17, rebuilt the same final DEF as trial hold-1
+and read hold at FF +8.5 ps on the same path in both modes, where the flow's final timing of the run read
++7.0 ps.
+
 Not checked: the other hold paths under 12 ps were not compared one by one with sign-off.

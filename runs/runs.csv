@@ -58,3 +58,5 @@ final-11,2026-12-22,5a28346,final,0.0,0.0,12.0,1,0,30394,decap fill before detai
 slit-1,2026-12-22,97f43ff,final,0.0,0.0,12.0,1,0,30394,trial: slits between trackers and replay headers closed to global routing on M2-M4; final DEF identical to final-11; same edge 2 tracks over; not taken; routing.rst
 whole-6,2026-12-22,5a28346,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; sign-off cell area; make signoff from a clean checkout (layout of final-11); SIGNOFF PASS with 29 passed; own checks of the final netlist failed for want of RVT cell models (fixed in 97f43ff); records lost with the machine; signoff-whole.rst
 whole-7,2026-12-22,b2d648e,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; sign-off cell area; make signoff --record from a clean checkout (layout of final-11); SIGNOFF PASS with 29 passed; own checks passed; make exit 0; ir 2.74% VDD 2.68% VSS; 3 h 8 min of sign-off; signoff-whole.rst
+hold-1,2026-12-22,ea1fafd,final,0.0,0.0,7.0,1,0,,trial: ECO and final stages on a copy of final-11's routed database with the open extractor's parasitics; hold at FF 1.2 ps before the ECO; 50 hold swaps; final timing one corner a session: setup +30.6 SS; hold +19.6 SS and +7.0 FF; sign-off slack check on it: +30.6 setup; +8.5 FF hold; hold-margin.rst
+ci-9,2026-12-22,69049c2,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 522 s (8 min 42 s); parts side by side on pinned CPU sets; two helper jobs of two threads each ran beside it on cores 8-11; longest part the mutants check (520 s)
