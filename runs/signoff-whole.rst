@@ -524,3 +524,72 @@ Other items of its report (build/signoff/full/report.json):
 The audits of func and shift at SS ran side by side from about 15:00 to 17:25; routing, ir and the checks
 that read the audits waited for them. ``--record`` wrote runs/signoff.csv, committed with this record, so
 that later runs judge ``record`` against these figures.
+
+Run whole-8: closure under the frozen outline
+---------------------------------------------
+
+``make signoff`` rebuilt commit e516a17 from a clean checkout, without ``--record``, with the locked limits
+that hold the outline as a goal on ``die_area_um2`` (``PNR_THREADS=8 FLOW_CPUS=0-7 SIM_CPUS=12-14
+SIGNOFF_CORES=8``). The ECO stage read the open extractor's parasitics and made 50 hold swaps, and the
+final DEF equals that of trial hold-1 (runs/hold-margin.rst). A first start on c12b25e was stopped after
+17 minutes to take the hand-off steps in, and a second stopped at its hand-off step, whose timing of the
+delivered views refused the eight unread AHB-Lite inputs, which have no wire in the SPEF (fixed in
+e516a17). The hand-off steps, the hand-off reports and the own checks passed first:
+
+.. code-block:: text
+
+   PASS: build/handoff/d2da.lef matches build/flow/d2da_final.def
+   func: worst setup slack 30.6 ps, worst hold slack 19.6 ps at SS (d2da.v, d2da.spef, d2da_func.sdc)
+   insertion 330.6 ps (limit 350), skew 72.6 ps (limit 80), extracted parasitics
+   PASS: SLVT share 7.6% against a limit of 32%      (RVT 48 of 196,263)
+   TEST-MODE EXIT PASS
+   SCAN SHIFT PASS
+   RESET X PASS                                       (RTL, and the final netlist)
+   test=latency: pass, test=replay: pass              (final netlist, 8 cycles on every pair, 6 on every channel)
+   Verdict: EQUIVALENT (exit 0)                       (final netlist against the RTL, scan_en = 0)
+
+The sign-off run took 3 hours 12 minutes and the whole ``make signoff`` 3 hours 26 minutes, with exit 0.
+Its verdicts:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 54 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  design       14 of 14 items passed, 140 s
+   PASS  placement    4 of 4 items passed, 152 s
+   PASS  bench        15 of 15 items passed, 214 s
+   PASS  grid         7 of 7 items passed, 256 s
+   PASS  crossings    3 of 3 items passed, 317 s
+   PASS  coverage     3 of 3 items passed, 350 s
+   PASS  equiv        6 of 6 items passed, 392 s
+   PASS  frozen       6 of 6 items passed, 604 s
+   PASS  lvs          7 of 7 items passed, 1206 s
+   PASS  macros       19 of 19 items passed, 1424 s
+   PASS  electrical   13 of 13 items passed, 1457 s
+   PASS  parasitics   3 of 3 items passed, 1460 s
+   PASS  slack        36 of 36 items passed, 1472 s
+   PASS  corners      11 of 11 items passed, 1472 s
+   PASS  gatesim      24 of 24 items passed, 1503 s
+   PASS  rtl          7 of 7 items passed, 1632 s
+   PASS  power        3 of 3 items passed, 1754 s
+   PASS  mutants      2 of 2 items passed, 1859 s
+   PASS  ir           2 of 2 items passed, 2111 s
+   PASS  drc          3 of 3 items passed, 2327 s
+   PASS  exceptions   3 of 3 items passed, 10713 s
+   PASS  constrained  19 of 19 items passed, 10716 s
+   PASS  clocks       10 of 10 items passed, 10716 s
+   PASS  sdc          20 of 20 items passed, 10720 s
+   PASS  routing      6 of 6 items passed, 11542 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compared all 21 figures with whole-7's table and found each within its 2% band (setup
++30.6 ps, hold +8.5 ps, power 260.05 mW, die area 91,917.6 um2), so the table was not written again.
+Hold at FF is +8.5 ps on ``ahb_haddr[12]`` in both modes, setup +30.6 ps at SS on port 0's ID bucket
+counters, IR drop 2.74% on VDD and 2.68% on VSS. The DRC draws of the same GDS are in runs/drc-coverage.rst.
