@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/d2da.toml
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=                     # --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_OUT ?= $(BUILD)/signoff/full # each kind of whole run reports to a folder of its own
 
 include tools/tools.mk
 include tools/sim.mk
@@ -17,7 +18,7 @@ include tools/bench_netlist.mk
 include model/model.mk
 
 # SIGN-OFF CHECKS
-.PHONY: check-function early ci signoff
+.PHONY: check-function early ci signoff release
 
 # Each run of the sign-off command can be held to a CPU set, so that runs side by side keep apart.
 SIGNOFF_CPUS ?= 0-14
@@ -60,5 +61,11 @@ signoff: final gds
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed [$$check]"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || failed="$$failed [signoff]"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed [signoff]"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# RELEASE
+# The same full run with the sign-off command's release bars, under which an open item fails,
+# reported to a folder of its own.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff/release
