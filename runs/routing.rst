@@ -253,3 +253,26 @@ macros block (``set_global_routing_region_adjustment`` of 1.0 over the four slit
 byte for byte that of final-11, with the same edge two tracks over: the nets on that edge do not use the
 slit. They are 18 nets between logic cells within about 70 um of the spot, one of them from the
 tracker's own macro, so the overflow stays open and the change was not committed.
+
+Trial route-iter-1 and probe gr-probe-1: the router's rounds and the route after repair
+----------------------------------------------------------------------------------------
+
+The global route of whole-8 ran 23 of its 50 rounds against congestion and ended with the same edge two
+tracks over (message: all such edges have free tracks). Trial route-iter-1 gave the first global route
+100 rounds with no early end (``-congestion_iterations 100``), on a clean copy of commit c88d1d5 with the
+whole-8 settings. It stopped at round 23 as before, with the same edge two tracks over, and wrote
+routed and final DEFs byte for byte equal to whole-8's (final timing +30.6 ps setup at SS, hold +19.6 ps
+at SS and +7.0 ps at FF). The round limit is not what leaves the edge, and the change was not committed.
+
+The route after the repair on global routes (``global_route -end_incremental``) prints no final
+overflow and stores no congestion marker (warning GRT-1279); the congestion report keeps the first
+route's marker, so the figure in the pending row is that of the first route. Probe gr-probe-1 read
+whole-8's routed database, removed every signal wire and routed all 204,994 nets globally afresh with the
+flow's layer adjustments (M2 0.3, M3 0.1) on the repaired placement (decap fill in place). It ended with
+one gcell edge one track over, horizontal, at (70.68, 92.91) to (71.25, 93.48) um, with free tracks: the
+spot in the middle band that trial stack-1 also showed, on 18 nets of logic cells there, one of them the
+scan enable's tree.
+
+Four attempts have now left an edge over the adjusted capacity (lower adjustments, stack-1, slit-1,
+route-iter-1), each time by one or two tracks on one edge with free tracks, while detailed routing ends
+with no violation. The row stays in the pending list with its best figure and cause.

@@ -61,3 +61,5 @@ whole-7,2026-12-22,b2d648e,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; 
 hold-1,2026-12-22,ea1fafd,final,0.0,0.0,7.0,1,0,,trial: ECO and final stages on a copy of final-11's routed database with the open extractor's parasitics; hold at FF 1.2 ps before the ECO; 50 hold swaps; final timing one corner a session: setup +30.6 SS; hold +19.6 SS and +7.0 FF; sign-off slack check on it: +30.6 setup; +8.5 FF hold; hold-margin.rst
 ci-9,2026-12-22,69049c2,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 522 s (8 min 42 s); parts side by side on pinned CPU sets; two helper jobs of two threads each ran beside it on cores 8-11; longest part the mutants check (520 s)
 whole-8,2026-12-22,e516a17,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; make signoff without --record from a clean checkout; 50 ECO hold swaps on the open extractor's parasitics; SIGNOFF PASS with 30 passed; record passed on 21 figures; own checks and hand-off steps passed; make exit 0; 3 h 12 min of sign-off; signoff-whole.rst
+route-iter-1,2026-12-23,c88d1d5,final,0.0,0.0,7.0,1,0,,trial: first global route allowed 100 rounds against congestion with no early end; it stops at round 23 with 1 gcell edge 2 tracks over as before; routed and final DEF byte for byte those of whole-8; layout 7 min 19 s; routing.rst
+gr-probe-1,2026-12-23,c88d1d5,global route,,,,1,,,probe: all signal wires of whole-8's routed database removed and the nets routed globally afresh on the repaired placement with the flow's adjustments; 1 gcell edge 1 track over at (70.68; 92.91) um with free tracks; routing.rst
