@@ -120,3 +120,38 @@ and read hold at FF +8.5 ps on the same path in both modes, where the flow's fin
 +7.0 ps.
 
 Not checked: the other hold paths under 12 ps were not compared one by one with sign-off.
+
+Probe ff-order-1: the order of parasitics and constraints
+---------------------------------------------------------
+
+The final timing reads the constraints, and with them picks the reference register of the port
+budgets, before it reads the SPEF, so the pick is made on the database's wire estimate. Probe
+ff-order-1 timed whole-8's final database at FF alone (the same final DEF, on a copy of commit f3db8d9)
+with the SPEF read first, and once more also read again after the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register
+     - its early arrival at FF, ps
+     - hold of ``ahb_haddr[12]``, ps
+   * - final timing, constraints before the SPEF
+     - (not recorded)
+     - 159.0
+     - 7.0
+   * - SPEF first, and again after the constraints
+     - ``u_rsp_xbar.r_skid[0][144]``
+     - 162.4
+     - 9.5
+   * - sign-off (run whole-8, its effective SDC)
+     - ``u_req_xbar.skid[0][220]``
+     - 160.5
+     - 8.5
+
+Reading the SPEF first moves the pick, but to a third register, and the figure to 1.0 ps above
+sign-off's. Both orders re-read gave the same 9.5 ps. The mean arrival at FF is 175.0 ps in that
+session, and many registers lie within a picosecond of it, so a small change in the mean changes
+which register is taken, and the registers' early arrivals differ by up to 3.5 ps. The flow keeps
+its order, whose figure lies below sign-off's, and the cause of the remaining difference in the pick
+was not found.
