@@ -150,8 +150,9 @@ with the SPEF read first, and once more also read again after the constraints:
      - 8.5
 
 Reading the SPEF first moves the pick, but to a third register, and the figure to 1.0 ps above
-sign-off's. Both orders re-read gave the same 9.5 ps. The mean arrival at FF is 175.0 ps in that
-session, and many registers lie within a picosecond of it, so a small change in the mean changes
-which register is taken, and the registers' early arrivals differ by up to 3.5 ps. The flow keeps
-its order, whose figure lies below sign-off's, and the cause of the remaining difference in the pick
-was not found.
+sign-off's. Reading the SPEF once more after the constraints gave the same 9.5 ps. The session
+gives a mean clock arrival of 175.0 ps at FF (late); the four sessions so far took four registers,
+whose early arrivals lie between 159.0 and 164.1 ps, so the hold of a port path moves by up to
+5 ps with the pick. How many registers lie near the mean was not counted. The flow keeps its order,
+whose figure lies below sign-off's, and the cause of the remaining difference in the pick was not
+found.
