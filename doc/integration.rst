@@ -10,7 +10,9 @@ Views
 
 ``make handoff`` builds the views from a clean checkout into ``build/handoff/``. None of them is
 committed. The figures in these notes come from run whole-8, which built them on the layout that
-sign-off passed.
+sign-off passed, and release run rel-1 (release 1.0, commit f3db8d9) rebuilt the same views with the
+same figures: its final DEF, netlist, timing models, abstract, SDC and pin list are byte for byte those
+of whole-8, and its GDS differs only in header dates.
 
 .. list-table::
    :header-rows: 1

@@ -63,3 +63,6 @@ ci-9,2026-12-22,69049c2,ci,,,,,,,.ci/run from a clean checkout with empty HOME: 
 whole-8,2026-12-22,e516a17,sign-off,0.0,0.0,8.5,1,0,30136,setup +30.6 ps at SS; make signoff without --record from a clean checkout; 50 ECO hold swaps on the open extractor's parasitics; SIGNOFF PASS with 30 passed; record passed on 21 figures; own checks and hand-off steps passed; make exit 0; 3 h 12 min of sign-off; signoff-whole.rst
 route-iter-1,2026-12-23,c88d1d5,final,0.0,0.0,7.0,1,0,,trial: first global route allowed 100 rounds against congestion with no early end; it stops at round 23 with 1 gcell edge 2 tracks over as before; routed and final DEF byte for byte those of whole-8; layout 7 min 19 s; routing.rst
 gr-probe-1,2026-12-23,c88d1d5,global route,,,,1,,,probe: all signal wires of whole-8's routed database removed and the nets routed globally afresh on the repaired placement with the flow's adjustments; 1 gcell edge 1 track over at (70.68; 92.91) um with free tracks; routing.rst
+ff-order-1,2026-12-23,f3db8d9,final,,,9.5,,,,probe: final timing at FF alone with the SPEF read before the constraints; port budgets on u_rsp_xbar.r_skid[0][144] (162.4 ps early arrival); worst hold 9.5 ps against sign-off's 8.5; flow order kept; hold-margin.rst
+rel-1,2026-12-23,f3db8d9,sign-off,0.0,0.0,8.5,1,0,30136,make release (make signoff with --release) on a clean checkout with the locked limits compared; SIGNOFF PASS with 30 passed under the release bars; mutants 27 of 30 by the design's own bench; all other figures equal to whole-8's; final DEF and GDS as whole-8's; own checks and hand-off steps passed; make exit 0; 3 h 19 min of sign-off; release.rst
+ci-10,2026-12-23,272a14a,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 521 s (8 min 41 s); no other job beside it but a short GDS comparison on one core

@@ -15,46 +15,21 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 
 ## Status
 
-The block is signed off on the frozen outline: run whole-8, `make signoff` on a clean checkout of commit
-e516a17 with the locked limits that hold the outline as a goal, ended with `SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and the
-project's own checks and the hand-off steps in the same run passed (runs/signoff-whole.rst). The run was
-judged against the figure table of whole-7 (runs/signoff.csv), and `record` passed on all 21 figures, every one within 2% of whole-7's. The figures below
-come from whole-8 unless a row names another run. Commits after e516a17 change only records and
-documents.
+Release 1.0 is commit f3db8d9. Run rel-1, `make release` (the full `make signoff` with the sign-off
+command's release bars) on a clean checkout of that commit with the locked limits compared, rebuilt the
+block and ended with `SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults`;
+the project's own checks and the hand-off steps in the same run passed, and make exited 0
+(runs/release.rst). Commits after f3db8d9 change only records, documents and two comparison scripts.
 
-The layout differs from whole-7's in the ECO stage alone. The ECO stage and the final timing now read
-the open extractor's parasitics, which equal sign-off's, where the layout tool's own extraction had put
-hold at FF 3.5 ps above sign-off's figure; the ECO stage now makes 50 hold swaps instead of 31
-(runs/hold-margin.rst). Setup and hold are met in both modes at SS, TT and FF on extracted wires: setup
-+30.6 ps at SS in function mode, hold +19.6 ps at SS and +8.5 ps at FF. The rtl check passes
-with the register block's window registers listed under `retimed`, as the synthesis tool's notes advise
-for registers that the equivalence tool proves; 156 of its 130,505 compare points rest on 20,000 random
-cycles rather than a proof.
-
-The hand-off views for integration are built by `make handoff` and described in doc/integration.rst,
-which also gives the timing models against flat timing, the latencies and the farthest macros, and the
-test-mode exit sequence. Release 1.0 is not declared yet: the release run of the sign-off command has
-not been run on this build.
-
-Open items:
-
-- Global route: one gcell edge two tracks over the adjusted capacity, with free tracks, listed in
-  `signoff/pending`; detailed routing ends with no violation. Moving the tracker 2.16 um higher cleared
-  that spot but left another (trial stack-1), and closing the slits beside it changed nothing (trial
-  slit-1, runs/routing.rst). No trial was spent on it alone since.
-- Mutants: one survivor over all modules (number 31, port 1's DECERR target code changed from 4 to 6 in
-  rtl/d2da_axi_port.sv). The code is only stored in the ID bucket's target register and compared for
-  equality with later targets, and 6 differs from the channel codes 0 to 3 as 4 does, so by reading of the
-  code the mutant behaves alike at the ports and no test can catch it; this is not proved by a tool
-  (runs/crossbar-order.rst).
-- Hold at FF: the flow's final timing reads the worst input path 1.5 ps below sign-off, because the two
-  take different reference registers for the port budgets, and the cause of that was not found. The ECO
-  stage's own two-corner session reads the same path 3.6 ps above sign-off (runs/hold-margin.rst).
-- DRC: the drc check covered 530 of the die's 946 windows over whole-8 and four further draws
-  (runs/drc-coverage.rst); the rest were not checked.
-- The scan shift test of the test-mode exit runs at a seed whose random load leaves the reset
-  synchronizer released; at most seeds the block resets itself after shift whatever `rst_n` does, so
-  those seeds can't tell a wrong exit sequence from a right one.
+The release build is the layout that run whole-8 signed off on commit e516a17: the rebuilt synthesized
+netlist and the routed and final DEFs are byte for byte whole-8's, the final GDS equals whole-8's apart
+from its header dates, and 100 of the sign-off report's 102 figures are equal. The two that differ are
+the mutants figure, which the release bars count with the design's own bench alone (27 of 30, against 29
+of 30 with the extra bench in whole-8), and the bench's own run time. Setup and hold are met in both modes
+at SS, TT and FF on extracted wires: setup +30.6 ps at SS in function mode, hold +19.6 ps at SS and
++8.5 ps at FF. The rtl check passes with the register block's window registers listed under `retimed`,
+as the synthesis tool's notes advise for registers that the equivalence tool proves; 156 of its 130,505
+compare points rest on 20,000 random cycles rather than a proof.
 
 ### RTL freeze
 
@@ -65,37 +40,107 @@ gives a die of 428.76 x 214.38 um (die_area 91,917.6 um2) and a core of 424.44 x
 utilization with scan flops. The floorplan (doc/plan.rst, Floorplan) is built on that outline, which the
 layout flow now holds fixed.
 
+## Release 1.0
+
+### Commit and run
+
+| item | value |
+|---|---|
+| release commit | f3db8d9 |
+| run that signed it off | rel-1: `make release` on a clean checkout of f3db8d9, with the locked limits compared (runs/release.rst) |
+| verdict | `SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the release bars |
+| own checks and hand-off steps | passed in the same run; make exit 0 |
+| time | 3 hours 19 minutes of sign-off, 3 hours 21 minutes for the `make release` that ran it, after a first start of 16 minutes that built the block and was stopped as sign-off began |
+| figures against the README before the release (run whole-8) | 100 of 102 equal; mutants 27 of 30 under the release bars against 29 of 30, and the bench's run time (`flow/compare_runs.py`) |
+
+`make release` is `make signoff` with `--release` given to the sign-off command and its report written
+to `build/signoff/release`. Under the release bars the extra bench (the scan-enable watch at the macros)
+no longer counts for coverage and mutants, and an open item fails.
+
 ### Targets
+
+Each figure comes from run rel-1 unless its row names another run; where a row names whole-8, rel-1
+rebuilt the same files and read the same figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | TX payload flits per cycle, four channels | 4.0 or more | 4.0000 | bench run `workload` |
 | RX payload flits per cycle, four channels | 4.0 or more | 4.0000 | bench run `workload` |
-| request latency, every port-to-channel pair | 10 cycles or less, all equal | 8 on each of the 16 pairs, RTL and final netlist | bench run `latency` (sign-off `bench`) and `make bench-netlist`, run whole-8 |
-| replay latency, NAK to first replayed flit | 10 cycles or less | 6 on each channel, RTL and final netlist | bench run `replay` and `make bench-netlist`, run whole-8; link model |
-| replay read from the farthest replay macro (channel 3 header) to its PHY register | met at SS | +165.6 ps setup slack at SS | `make handoff-report`, run whole-8 |
+| request latency, every port-to-channel pair | 10 cycles or less, all equal | 8 on each of the 16 pairs, RTL and final netlist | bench run `latency` (sign-off `bench`) and `make bench-netlist`, run rel-1 |
+| replay latency, NAK to first replayed flit | 10 cycles or less | 6 on each channel, RTL and final netlist | bench run `replay` and `make bench-netlist`, run rel-1; link model |
+| replay read from the farthest replay macro (channel 3 header) to its PHY register | met at SS | +165.6 ps setup slack at SS | `make handoff-report`, run rel-1 |
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | -45 ps or better (5% of 889 ps) | 0.0 ps WNS | run final-10, placement stage |
-| setup and hold slack, routed, extracted, both modes, SS and FF | no violation | met, 36 of 36 items: setup +30.6 ps at SS, hold +19.6 ps at SS and +8.5 ps at FF | sign-off `slack`, run whole-8 |
-| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 330.6 ps | `make clock-report`, run whole-8 |
-| clock skew, same pins | 80 ps or less | 72.6 ps | `make clock-report`, run whole-8 |
-| SLVT share of cells | 32% or less | 7.6% of 196,263 cells (48 RVT) | `make vt-share`, run whole-8 |
-| cells in the synthesized netlist | 144,000 or fewer (1.5 x 96,000) | 131,488 (41,445 flops) | sign-off `size`, run whole-8 |
-| outline | 2:1 rectangle, 53% utilization at the start | 428.76 x 214.38 um die, 52.93% with scan flops | `make check-floorplan`, run whole-8 |
-| die area, frozen at RTL freeze | 91,917 to 91,918 um2 | 91,917.6 um2 | sign-off `placement` and `goals`, run whole-8 |
-| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; abstract matches the final DEF in size, pins, layers and edges; pin list in channel order | `make check-floorplan`, `make handoff`, run whole-8 |
-| hand-off views read alone | a plain timer reads them with the kit's Liberty | setup +30.6 ps, hold +19.6 ps at SS, func | `make handoff`, run whole-8 |
-| global route overflow | none | 1 gcell edge two tracks over the adjusted capacity, with free tracks (open) | runs final-11 and whole-8, runs/routing.rst |
-| router DRC | none | 0 violations; the ECO stage's 50 hold swaps keep each footprint | sign-off `routing`, run whole-8 |
-| equivalence to the RTL | proved | placed and final netlists proved | `make equiv` in CI; `make signoff` of whole-8 for the final netlist |
-| scan chains of the routed netlist | 16, every flop | 16 chains of 2,590 or 2,591 flops, no mismatch, no macro enable during shift | `make scan-shift` in `make signoff` of whole-8 |
-| test-mode exit | every window and table entry unwritten, no output unknown | 32 window controls and 512 table entries read clear, 0 of 26 control outputs unknown | `make scan-shift` in `make signoff` of whole-8 |
-| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` in `make signoff` of whole-8 |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (one survivor, listed above) | sign-off `mutants`, run whole-8 |
-| line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches | sign-off `coverage`, run whole-8 |
-| static IR drop | 3% per rail | 2.74% VDD, 2.68% VSS | sign-off `ir`, run whole-8 |
-| DRC and LVS | no error beyond a stock block's | passed: 0 violations on 530 of 946 windows, 0 shorts, 0 of 206,360 nets open | sign-off `drc` and `lvs`, run whole-8 and four draws (runs/drc-coverage.rst) |
-| clock slew and port register clock spread | 60 ps; 44.45 ps in func | 45.5 ps; 31.7 ps at SS | sign-off `clocks`, run whole-8 |
-| time of `make ci` | aim of 20 minutes | 8 min 42 s from a clean checkout | run ci-9 |
+| setup and hold slack, routed, extracted, both modes, SS and FF | no violation | met, 36 of 36 items: setup +30.6 ps at SS, hold +19.6 ps at SS and +8.5 ps at FF | sign-off `slack`, run rel-1 |
+| clock insertion delay, every flop and macro clock pin, SS | 350 ps or less | 330.6 ps | `make clock-report`, run rel-1 |
+| clock skew, same pins | 80 ps or less | 72.6 ps | `make clock-report`, run rel-1 |
+| SLVT share of cells | 32% or less | 7.6% of 196,263 cells (48 RVT) | `make vt-share`, run rel-1 |
+| cells in the synthesized netlist | 144,000 or fewer (1.5 x 96,000) | 131,488 (41,445 flops) | sign-off `size`, run rel-1 |
+| outline | 2:1 rectangle, 53% utilization at the start | 428.76 x 214.38 um die, 52.93% with scan flops | `make check-floorplan` in CI, run ci-10 |
+| die area, frozen at RTL freeze | 91,917 to 91,918 um2 | 91,917.6 um2 | sign-off `placement` and `goals`, run rel-1 |
+| pin edges and PHY channel order | AXI north, PHY south in channel order, AHB-Lite west | 561 checks passed; abstract matches the final DEF in size, pins, layers and edges; pin list in channel order | `make check-floorplan` in CI (run ci-10), `make handoff` (run rel-1) |
+| hand-off views read alone | a plain timer reads them with the kit's Liberty | setup +30.6 ps, hold +19.6 ps at SS, func | `make handoff`, run rel-1 |
+| global route overflow | none | first global route: 1 gcell edge two tracks over the adjusted capacity, with free tracks (open) | runs final-11, whole-8 and rel-1 (same routing); probe gr-probe-1; runs/routing.rst |
+| router DRC | none | 0 violations; the ECO stage's 50 hold swaps keep each footprint | sign-off `routing`, run rel-1 |
+| equivalence to the RTL | proved | placed and final netlists proved | `make equiv` in CI (run ci-10); `make release` of rel-1 for the final netlist |
+| scan chains of the routed netlist | 16, every flop | 16 chains of 2,590 or 2,591 flops, no mismatch, no macro enable during shift | `make scan-shift` in `make release` of rel-1 |
+| test-mode exit | every window and table entry unwritten, no output unknown | 32 window controls and 512 table entries read clear, 0 of 26 control outputs unknown | `make scan-shift` in `make release` of rel-1 |
+| control outputs after reset | never unknown | none unknown (RTL and routed netlist) | `make reset-x` in `make release` of rel-1 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 by the design's own bench (survivors 9, 12 and 31, listed below); 29 of 30 with the extra bench in whole-8 | sign-off `mutants`, runs rel-1 (release bars) and whole-8 |
+| line and branch coverage, all runs | 90% or more | 99.7% of lines, 99.4% of branches, by the design's own bench | sign-off `coverage`, run rel-1 |
+| static IR drop | 3% per rail | 2.74% VDD, 2.68% VSS | sign-off `ir`, run rel-1 |
+| DRC and LVS | no error beyond a stock block's | passed: 0 violations on 530 of 946 windows, 0 shorts, 0 of 206,360 nets open | sign-off `drc` and `lvs`, run rel-1 (the same 190 windows as whole-8), whole-8 and four draws (runs/drc-coverage.rst) |
+| clock slew and port register clock spread | 60 ps; 44.45 ps in func | 45.5 ps; 31.7 ps at SS | sign-off `clocks`, run rel-1 |
+| time of `make ci` | aim of 20 minutes | 8 min 41 s from a clean checkout | run ci-10 |
+
+### Hand-off views
+
+`make handoff` builds them into `build/handoff/` from a clean checkout, and `make signoff` and
+`make release` build them too; none is committed. doc/integration.rst says how each was made and what
+the die team needs besides.
+
+| view | file |
+|---|---|
+| layout | `d2da.gds` |
+| abstract | `d2da.lef` |
+| timing models, SS and FF, each written in a session with one corner loaded | `d2da_ss.lib`, `d2da_ff.lib` |
+| final netlist | `d2da.v` |
+| parasitics | `d2da.spef` |
+| constraints for function and scan shift, plain SDC | `d2da_func.sdc`, `d2da_shift.sdc` |
+| pin list in PHY channel order | `d2da_pins.csv` |
+
+`make handoff` also times the delivered netlist, SPEF and SDC alone with the kit's Liberty in a plain
+open timer (setup +30.6 ps and hold +19.6 ps at SS in function mode, run rel-1) and checks the abstract's
+size, pins, layers and edges against the final DEF; `make handoff-report` gives the timing models against
+flat timing per interface, the farthest replay macro and receive bank and the replay read slack.
+
+### Open items
+
+- Global route: the first global route ends with one gcell edge two tracks over the adjusted capacity,
+  with free tracks, listed in `signoff/pending`; detailed routing ends with no violation. A fresh global
+  route of the repaired placement ends one edge one track over elsewhere (probe gr-probe-1). Four
+  attempts have left an edge over: lower layer adjustments, the tracker 2.16 um higher (trial stack-1),
+  the slits beside it closed (trial slit-1) and 100 rounds against congestion (trial route-iter-1,
+  runs/routing.rst). The release bars did not count this own row.
+- Mutants: at the release bars, with the design's own bench alone, three survivors over all modules.
+  Numbers 9 and 12 take the scan enable out of the chip-enable gate of two SRAMs. They act only while
+  `scan_en` is high, and the test-mode exit resets the block after every scan pulse (the bench's one
+  pulse in traffic comes with a reset), after which, by reading of the code, no read reaches data
+  written before it; no difference reaches the ports, and only the extra bench's watch at the macro
+  pins catches them, which whole runs count and the release bars don't. This is not proved by a tool.
+  Number 31 changes port 1's DECERR target code from 4 to 6 in rtl/d2da_axi_port.sv. The code is only
+  stored in the ID bucket's target register and compared for equality with later targets, and 6 differs
+  from the channel codes 0 to 3 as 4 does, so by reading of the code the mutant behaves alike at the ports
+  and no test can catch it; this is not proved by a tool (runs/crossbar-order.rst).
+- Hold at FF: the flow's final timing reads the worst input path 1.5 ps below sign-off, because the two
+  take different reference registers for the port budgets. With the SPEF read before the constraints
+  the flow takes a third register and reads 1.0 ps above sign-off (probe ff-order-1), so the flow keeps
+  its order; the cause of the different pick was not found. The ECO stage's own two-corner session reads
+  the same path 3.6 ps above sign-off (runs/hold-margin.rst).
+- DRC: the drc check covered 530 of the die's 946 windows over whole-8 and four further draws
+  (runs/drc-coverage.rst); rel-1 drew the same 190 windows as whole-8, and the rest were not checked.
+- The scan shift test of the test-mode exit runs at a seed whose random load leaves the reset
+  synchronizer released; at most seeds the block resets itself after shift whatever `rst_n` does, so
+  those seeds can't tell a wrong exit sequence from a right one.
 
 ## Use
 
@@ -118,6 +163,8 @@ the whole sign-off in both modes, and fails at the end if any of them failed. On
 about 10 minutes. The sign-off run took 3 hours 12 minutes (the whole `make signoff` 3 hours 26 minutes) in run whole-8 with eight cores, most of it in the
 routing and IR-drop checks; the machine had up to about 37 GB of memory in use. `make handoff` alone
 writes the views for integration, and `make model` runs the link protocol models (outside CI).
+`make release` is `make signoff` with the sign-off command's release bars, reported to
+`build/signoff/release`; in run rel-1 it took 3 hours 21 minutes after the block was built.
 
 The project needs the tools installed on the machine: the sign-off command `signoff`, Verilator, Yosys,
 OpenROAD, KLayout, rumur (for `make model`), and the synthesis, layout, simulation and equivalence tools listed
