@@ -209,6 +209,7 @@ module d2da
 );
 
   // RESET
+  logic                rst_n_sync;
   logic                reset_regs;
   logic                reset_xbar;
   logic [3:0]          reset_port;
@@ -217,6 +218,7 @@ module d2da
   d2da_reset u_reset (
     .clk,
     .rst_n,
+    .rst_n_sync,
     .reset_regs,
     .reset_xbar,
     .reset_port,
@@ -253,6 +255,7 @@ module d2da
   d2da_regs #(.NUM_WINDOWS(NUM_WINDOWS)) u_regs (
     .clk,
     .reset              (reset_regs),
+    .rst_n_sync,
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),
@@ -290,6 +293,11 @@ module d2da
   logic [3:0]          translated_valid;
   translated_t         translated [NUM_PORTS];
   logic [3:0]          translated_ready;
+  logic [3:0]          table_hold;
+  logic [3:0]          keep;
+  logic [6:0]          keep_index [NUM_PORTS];
+  logic [3:0]          keep_valid;
+  logic [43:0]         keep_entry [NUM_PORTS];
   logic [3:0]          request_valid;
   xbar_request_t       request [NUM_PORTS];
   logic [3:0]          request_ready;
@@ -310,7 +318,12 @@ module d2da
       .item_ready       (item_ready[p]),
       .matched_valid    (matched_valid[p]),
       .matched          (matched[p]),
-      .matched_ready    (matched_ready[p])
+      .matched_ready    (matched_ready[p]),
+      .hold             (table_hold[p]),
+      .keep             (keep[p]),
+      .keep_index       (keep_index[p]),
+      .keep_valid       (keep_valid[p]),
+      .keep_entry       (keep_entry[p])
     );
 
     d2da_xlate u_xlate (
@@ -324,6 +337,11 @@ module d2da
       .table_wdata      (table_wdata[p]),
       .table_done       (table_done[p]),
       .table_rdata      (table_rdata[p]),
+      .table_hold       (table_hold[p]),
+      .keep             (keep[p]),
+      .keep_index       (keep_index[p]),
+      .keep_valid       (keep_valid[p]),
+      .keep_entry       (keep_entry[p]),
       .matched_valid    (matched_valid[p]),
       .matched          (matched[p]),
       .matched_ready    (matched_ready[p]),

@@ -329,6 +329,7 @@ module d2da_axi_port
   logic        issue_write;
   logic        issue_wlast;
   logic        bucket_busy;
+  logic        bucket_full;
   logic [2:0]  bucket_target;
   logic        lock_wait;
   logic        decerr_room;
@@ -370,10 +371,13 @@ module d2da_axi_port
   assign issue_wlast = (translated.item.kind == ITEM_W) & translated.item.last;
 
   assign bucket_busy = issue_read ? (read_count[issue_bucket] != '0) : (write_count[issue_bucket] != '0);
+  assign bucket_full = issue_read ? (&read_count[issue_bucket]) : (&write_count[issue_bucket]);
   assign bucket_target = issue_read ? read_target[issue_bucket] : write_target[issue_bucket];
 
   // Same-ID requests wait while their bucket is outstanding on another target.
-  assign lock_wait = translated_valid & (issue_read | issue_write) & bucket_busy & (bucket_target != issue_target);
+  // A request whose bucket count is at its maximum waits whatever its target,
+  // so the count never wraps.
+  assign lock_wait = translated_valid & (issue_read | issue_write) & (bucket_full | (bucket_busy & (bucket_target != issue_target)));
 
   assign decerr_room = issue_read ? ~read_job_count[1] : (~issue_wlast | ~write_job_count[1]);
 

@@ -94,10 +94,13 @@ package d2da_pkg;
 
   // after window match: table index and the window's segment size
   typedef struct packed {
-    item_t      item;
-    logic       hit;
-    logic [6:0] table_index;
-    logic [5:0] size_code;             // log2 of the segment size
+    item_t       item;
+    logic        hit;
+    logic [6:0]  table_index;
+    logic [5:0]  size_code;            // log2 of the segment size
+    logic        kept;                 // entry taken before a table command
+    logic        kept_valid;
+    logic [43:0] kept_entry;           // entry bits 43:0
   } matched_t;
 
   // after translation

@@ -6,6 +6,7 @@ module d2da_regs
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      rst_n_sync,
 
   // AHB-LITE
   input  logic                      hsel,
@@ -66,6 +67,8 @@ module d2da_regs
 
   // ADDRESS PHASE
   logic         transfer;
+  logic         held;                  // address phase sampled in reset, in wait states
+  logic         held_first;            // first cycle of held
   logic         request_pending;       // first data phase cycle
   logic         first_error;           // first data cycle of a non-word transfer
   logic         first_read;
@@ -79,6 +82,16 @@ module d2da_regs
 
   assign transfer = hsel & hready & htrans[1];
 
+  // TRANSFER IN RESET
+  // A transfer sampled in the last edges of reset waits and starts its data phase
+  // at the first edge out of reset. The synchronized rst_n lags the pin by two
+  // edges, so held_first keeps a transfer of the first edge through that lag. A
+  // new fall of rst_n drops the held transfer, so hreadyout goes high in reset.
+  always_ff @(posedge clk) begin
+    held <= reset & (transfer | (held & (rst_n_sync | held_first)));
+    held_first <= reset & transfer;
+  end
+
   // The first_* flags feed only hreadyout and hresp, to keep those output cones
   // short and apart from the phase logic.
   always_ff @(posedge clk) begin
@@ -87,6 +100,11 @@ module d2da_regs
       first_error <= 1'b0;
       first_read <= 1'b0;
       first_write <= 1'b0;
+    end else if (held) begin
+      request_pending <= 1'b1;
+      first_error <= ~request_word;
+      first_read <= request_word & ~request_write;
+      first_write <= request_word & request_write;
     end else begin
       request_pending <= transfer;
       first_error <= transfer & (hsize != 3'b010);
@@ -160,7 +178,7 @@ module d2da_regs
       PHASE_READ: phase_next = PHASE_IDLE;
       PHASE_ERROR_FIRST: phase_next = PHASE_ERROR_LAST;
       PHASE_ERROR_LAST: phase_next = PHASE_IDLE;
-      PHASE_TABLE_START: phase_next = (new_op == OP_WRITE) | (new_op == OP_READ) ? PHASE_TABLE_WAIT : PHASE_IDLE;
+      PHASE_TABLE_START: phase_next = (new_op != 2'd0) ? PHASE_TABLE_WAIT : PHASE_IDLE;
       PHASE_TABLE_WAIT: phase_next = table_done[write_port] ? PHASE_IDLE : PHASE_TABLE_WAIT;
       default: begin
         if (~request_pending) begin
@@ -196,7 +214,7 @@ module d2da_regs
     end
   end
 
-  assign hreadyout = ready_state & ~first_error & ~first_read & ~(first_write & request_low_block & (request_ctrl_offset | request_cmd_offset));
+  assign hreadyout = ready_state & ~held & ~first_error & ~first_read & ~(first_write & request_low_block & (request_ctrl_offset | request_cmd_offset));
   assign hresp = error_state | first_error;
 
   // WINDOW REGISTERS
@@ -263,6 +281,10 @@ module d2da_regs
 
   assign table_data_write = write_commit & write_map_block & (write_address[9:3] == 7'b1100000);
 
+  // Every command takes the port's table slot, during which the requests between
+  // the window compare and the table lookup keep the old entry and valid bit. The
+  // valid bit changes with table_done, after the slot, and a lookup reads it in
+  // the cycle after its macro read, so no request sees a new bit with an old entry.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (reset) begin
@@ -274,15 +296,15 @@ module d2da_regs
         if (phase == PHASE_TABLE_START) begin
           command_op[p] <= new_op;
           command_index[p] <= write_data[6:0];
-          table_request[p] <= (new_op == OP_WRITE) | (new_op == OP_READ);
-          if (new_op == OP_CLEAR) begin
-            table_valid[p][write_data[6:0]] <= 1'b0;
-          end
+          table_request[p] <= new_op != 2'd0;
         end
         if ((phase == PHASE_TABLE_WAIT) & table_done[p]) begin
           table_request[p] <= 1'b0;
           if (command_op[p] == OP_WRITE) begin
             table_valid[p][command_index[p]] <= 1'b1;
+          end
+          if (command_op[p] == OP_CLEAR) begin
+            table_valid[p][command_index[p]] <= 1'b0;
           end
         end
       end

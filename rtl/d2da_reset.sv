@@ -2,13 +2,13 @@
 module d2da_reset (
   input  logic       clk,
   input  logic       rst_n,
+  output logic       rst_n_sync,
   output logic       reset_regs,
   output logic       reset_xbar,
   output logic [3:0] reset_port,
   output logic [3:0] reset_channel
 );
 
-  logic rst_n_sync;
   logic reset_root;
 
   d2da_sync u_sync (

@@ -94,10 +94,12 @@ module d2da_rx_channel
   assign bad = input_valid & ~crc_good;
 
   logic          kind_init;
+  logic          kind_reserved;
   logic          kind_sequenced;
   logic          kind_stored;
 
   assign kind_init = (input_header.kind == KIND_INIT);
+  assign kind_reserved = (input_header.kind > KIND_B);
   assign kind_sequenced = (input_header.kind == KIND_CREDIT) | (input_header.kind == KIND_R) | (input_header.kind == KIND_B);
   assign kind_stored = (input_header.kind == KIND_R) | (input_header.kind == KIND_B);
 
@@ -136,7 +138,7 @@ module d2da_rx_channel
       end
       init_received <= good & kind_init;
       noninit_received <= good & ~kind_init;
-      peer_ack_valid <= good & ~kind_init & accepting;
+      peer_ack_valid <= good & ~kind_init & ~kind_reserved & accepting;
       credit_return_valid <= accept;
       crc_error_event <= bad;
     end
@@ -151,12 +153,13 @@ module d2da_rx_channel
 
   // NAK
   // One NAK per error burst. It is sent again if nothing is accepted for
-  // 256 cycles, in case the flit that carried it was lost.
+  // 256 cycles, in case the flit that carried it was lost. A bad CRC before
+  // link-up is dropped without a NAK and leaves the NAK armed.
   logic          nak_armed;
   logic [7:0]    nak_timer;
   logic          nak_fire;
 
-  assign nak_fire = (bad & nak_armed & ~link_error) | (~nak_armed & (nak_timer == 8'hFF) & ~accept);
+  assign nak_fire = link_up & ((bad & nak_armed) | (~nak_armed & (nak_timer == 8'hFF) & ~accept));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -46,8 +46,6 @@ module d2da_tx_channel
   logic [5:0]    acked;                  // last sequence number acknowledged
   logic [5:0]    unacked;
   logic [7:0]    owed;                   // credits owed to the peer
-  logic          nak_pending;
-  logic          nak_now;
 
   logic [1:0]    replay_state;
   logic [5:0]    replay_pointer;
@@ -90,7 +88,6 @@ module d2da_tx_channel
   assign new_sequenced = link_up & (flit_valid | credit_only);
   assign replay_read = (replay_state == REPLAY_READ) & (replay_pointer != next_seq);
   assign credit_field = (owed > 8'd3) ? 2'd3 : owed[1:0];
-  assign nak_now = nak_pending | nak_request;
 
   // NEW FLIT HEADER
   header_t       new_header;
@@ -99,7 +96,7 @@ module d2da_tx_channel
   always_comb begin
     new_header = '0;
     new_header.ack = local_ack;
-    new_header.nak = nak_now;
+    new_header.nak = nak_request;
     if (flit_valid) begin
       new_header.kind = flit.kind;
       new_header.info = flit.info;
@@ -160,7 +157,7 @@ module d2da_tx_channel
   always_comb begin
     replay_header = replay_header_word;
     replay_header.ack = local_ack;
-    replay_header.nak = nak_now;
+    replay_header.nak = nak_request;
   end
 
   assign send_header = replay_data_valid ? replay_header : new_header;
@@ -196,14 +193,12 @@ module d2da_tx_channel
       next_seq <= '0;
       acked <= 6'(MAX_UNACKED);
       owed <= '0;
-      nak_pending <= 1'b0;
     end else begin
       next_seq <= next_seq_next;
       if (peer_ack_valid && ack_in_window) begin
         acked <= peer_ack;
       end
       owed <= owed + 8'(credit_free) - (new_sequenced ? 8'(credit_field) : 8'd0);
-      nak_pending <= nak_now & ~link_up;
     end
   end
 

@@ -12,7 +12,14 @@ module d2da_window_match
   output logic                      item_ready,
   output logic                      matched_valid,
   output matched_t                  matched,
-  input  logic                      matched_ready
+  input  logic                      matched_ready,
+
+  // TABLE COMMAND
+  input  logic                      hold,
+  input  logic                      keep,
+  input  logic [6:0]                keep_index,
+  input  logic                      keep_valid,
+  input  logic [43:0]               keep_entry
 );
 
   localparam int SEGMENT_BITS = $clog2(TABLE_ENTRIES / NUM_WINDOWS);
@@ -38,11 +45,19 @@ module d2da_window_match
   logic                     compare_valid;
   item_t                    compare_item;
   logic [NUM_WINDOWS-1:0]   compare_hit;
+  logic [5:0]               compare_size [NUM_WINDOWS];
+  logic                     compare_kept;
+  logic                     compare_kept_valid;
+  logic [43:0]              compare_kept_entry;
   logic                     compare_open;
+  logic                     compare_load;
   logic                     select_open;
 
-  assign select_open = ~matched_valid | matched_ready;
-  assign compare_open = ~compare_valid | select_open;
+  // Both stages stand still during a table command, so the requests in them are
+  // exactly those that passed the compare before it.
+  assign select_open = ~hold & (~matched_valid | matched_ready);
+  assign compare_open = ~hold & (~compare_valid | select_open);
+  assign compare_load = compare_open & item_valid;
   assign item_ready = compare_open;
 
   always_ff @(posedge clk) begin
@@ -53,10 +68,15 @@ module d2da_window_match
     end
   end
 
+  // The size codes are taken with the hit, so a window write after the compare
+  // changes neither the segment nor the index of the request.
   always_ff @(posedge clk) begin
-    if (compare_open & item_valid) begin
+    if (compare_load) begin
       compare_item <= item;
       compare_hit <= hit;
+      for (int w = 0; w < NUM_WINDOWS; w++) begin
+        compare_size[w] <= windows[w].size_code;
+      end
     end
   end
 
@@ -67,6 +87,7 @@ module d2da_window_match
   logic [5:0]               window_size;
   logic [5:0]               segment_size;
   logic [SEGMENT_BITS-1:0]  segment;
+  logic [6:0]               select_index;
 
   assign compare_address = compare_item.payload[47:12];
   assign first_hit = compare_hit & (~compare_hit + 1'b1);
@@ -77,13 +98,14 @@ module d2da_window_match
     for (int w = 0; w < NUM_WINDOWS; w++) begin
       if (first_hit[w]) begin
         window_index = window_index | WINDOW_BITS'(w);
-        window_size = window_size | windows[w].size_code;
+        window_size = window_size | compare_size[w];
       end
     end
   end
 
   assign segment_size = window_size - 6'(SEGMENT_BITS);
   assign segment = SEGMENT_BITS'(compare_address >> (segment_size - 6'(MIN_PAGE_BITS)));
+  assign select_index = {window_index, segment};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,12 +115,44 @@ module d2da_window_match
     end
   end
 
+  // OLD TABLE ENTRY
+  // At the end of a table command each address request held here for its index
+  // takes the entry and valid bit from before the command. A request that already
+  // has one keeps it, because it is older still.
+  logic                     compare_keeps;
+  logic                     matched_keeps;
+
+  assign compare_keeps = keep & compare_valid & ~compare_item.kind[1] & ~compare_kept & (select_index == keep_index);
+  assign matched_keeps = keep & matched_valid & ~matched.item.kind[1] & ~matched.kept & (matched.table_index == keep_index);
+
+  always_ff @(posedge clk) begin
+    if (compare_keeps) begin
+      compare_kept <= 1'b1;
+    end else if (compare_load) begin
+      compare_kept <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_keeps) begin
+      compare_kept_valid <= keep_valid;
+      compare_kept_entry <= keep_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (select_open & compare_valid) begin
       matched.item <= compare_item;
       matched.hit <= |compare_hit;
-      matched.table_index <= {window_index, segment};
+      matched.table_index <= select_index;
       matched.size_code <= segment_size;
+      matched.kept <= compare_kept;
+      matched.kept_valid <= compare_kept_valid;
+      matched.kept_entry <= compare_kept_entry;
+    end else if (matched_keeps) begin
+      matched.kept <= 1'b1;
+      matched.kept_valid <= keep_valid;
+      matched.kept_entry <= keep_entry;
     end
   end
 

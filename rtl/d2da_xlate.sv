@@ -15,6 +15,13 @@ module d2da_xlate
   output logic         table_done,
   output logic [63:0]  table_rdata,
 
+  // OLD ENTRY FOR THE REQUESTS IN WINDOW MATCH
+  output logic         table_hold,
+  output logic         keep,
+  output logic [6:0]   keep_index,
+  output logic         keep_valid,
+  output logic [43:0]  keep_entry,
+
   // PIPELINE
   input  logic         matched_valid,
   input  matched_t     matched,
@@ -25,32 +32,40 @@ module d2da_xlate
 );
 
   // TABLE ACCESS SLOT
-  // The request is registered here first, so the long wire from the registers
-  // does not feed the pipeline stall logic.
-  logic         table_pending;
-  logic         table_active;          // access made, request not yet withdrawn
-  logic         table_slot;
-  logic         table_slot_last;
+  // Two cycles: the first reads the old entry, the second writes the new one.
+  // The slot flops are loaded straight from the request, so the long wire from
+  // the registers does not feed the pipeline stall logic or the macro pins.
+  logic         table_start;
+  logic         table_active;          // slot taken, request not yet withdrawn
+  logic         table_read_slot;
+  logic         table_write_slot;
+  logic         table_last_slot;
 
-  assign table_slot = table_pending & ~table_active;
+  assign table_start = table_request & ~table_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      table_pending <= 1'b0;
       table_active <= 1'b0;
-      table_slot_last <= 1'b0;
+      table_hold <= 1'b0;
+      table_read_slot <= 1'b0;
+      table_write_slot <= 1'b0;
+      table_last_slot <= 1'b0;
       table_done <= 1'b0;
     end else begin
-      table_pending <= table_request;
-      table_active <= table_slot | (table_active & table_pending);
-      table_slot_last <= table_slot;
-      table_done <= table_slot_last;
+      table_active <= table_start | (table_active & table_request);
+      table_hold <= table_start | table_read_slot;
+      table_read_slot <= table_start;
+      table_write_slot <= table_read_slot & table_write;
+      table_last_slot <= table_read_slot;
+      table_done <= table_last_slot;
     end
   end
 
   // TABLE MACRO, CYCLE 3
   logic         lookup_valid;
-  matched_t     lookup;
+  /* verilator lint_off UNUSEDSIGNAL */
+  matched_t     lookup;                // kept fields go to held_entry instead
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         lookup_held;           // entry taken from held_entry, not the macro
   logic [63:0]  held_entry;
   logic         held_entry_valid;
@@ -63,27 +78,34 @@ module d2da_xlate
 
   assign translated_open = ~translated_valid | translated_ready;
   assign lookup_advance = lookup_valid & translated_open;
-  assign matched_ready = (~lookup_valid | translated_open) & ~table_slot;
+  assign matched_ready = (~lookup_valid | translated_open) & ~table_hold;
   assign matched_take = matched_valid & matched_ready;
 
-  assign macro_enable = table_slot | (matched_take & ~matched.item.kind[1]);
-  assign macro_address = table_slot ? table_index : matched.table_index;
+  assign macro_enable = table_read_slot | table_write_slot | (matched_take & ~matched.item.kind[1]);
+  assign macro_address = table_hold ? table_index : matched.table_index;
 
   d2da_sram_128x64 u_table (
     .clk,
     .scan_en,
     .ce      (macro_enable),
-    .we      (table_slot & table_write),
+    .we      (table_write_slot),
     .addr    (macro_address),
     .wdata   (table_wdata),
     .rdata   (macro_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (table_slot_last) begin
+    if (table_last_slot) begin
       table_rdata <= macro_rdata;
     end
   end
+
+  // The old entry and valid bit, for window match to give the requests it holds
+  // at the end of the slot.
+  assign keep = table_last_slot;
+  assign keep_index = table_index;
+  assign keep_valid = table_valid[table_index];
+  assign keep_entry = macro_rdata[43:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,7 +113,7 @@ module d2da_xlate
       lookup_held <= 1'b0;
     end else begin
       lookup_valid <= matched_take | (lookup_valid & ~lookup_advance);
-      lookup_held <= ~matched_take & lookup_valid & ~lookup_advance;
+      lookup_held <= matched_take ? matched.kept : lookup_valid & ~lookup_advance;
     end
   end
 
@@ -103,7 +125,8 @@ module d2da_xlate
 
   // ENTRY, CYCLE 4
   // The macro read data is valid for one cycle only, so a stalled lookup keeps
-  // its entry and valid bit in flops.
+  // its entry and valid bit in flops. A request that carries the old entry of a
+  // table command takes it into the same flops.
   logic [63:0]  entry;
   logic         entry_valid;
 
@@ -111,7 +134,10 @@ module d2da_xlate
   assign entry_valid = lookup_held ? held_entry_valid : table_valid[lookup.table_index];
 
   always_ff @(posedge clk) begin
-    if (lookup_valid & ~lookup_advance) begin
+    if (matched_take & matched.kept) begin
+      held_entry <= {20'd0, matched.kept_entry};
+      held_entry_valid <= matched.kept_valid;
+    end else if (lookup_valid & ~lookup_advance) begin
       held_entry <= entry;
       held_entry_valid <= entry_valid;
     end
