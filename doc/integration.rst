@@ -75,9 +75,11 @@ about the mean.
 Reset and link bring-up
 -----------------------
 
-- ``rst_n`` is asynchronous and synchronized inside. The logic enters reset within four clock edges
-  of ``rst_n`` falling, so ``clk`` must run during reset, and it leaves reset about five edges after
-  ``rst_n`` rises.
+- ``rst_n`` is asynchronous and synchronized inside, so ``clk`` must run during reset. The edges at
+  which the outputs take their reset values and the first init leaves are given in the D2DA
+  specification, Reset.
+- ``rst_n`` must stay low across at least two rising edges of ``clk``. A pulse between two edges is
+  missed, while the remote on the same reset may take it, and that is a fatal link error.
 - After reset every window and table entry is unwritten, so the fabric's requests get DECERR until
   the AHB-Lite port has programmed the windows and tables.
 - Each adapter sends init flits on all four channels from reset until it has seen the peer, and the
@@ -85,25 +87,28 @@ Reset and link bring-up
   adapters of a link, and an adapter that leaves reset much later is simply waited for.
 - Both adapters of a link must be reset together. A reset of one side alone is a fatal link error on
   the other, which then holds its channels down until it is reset too.
+- The PHY must drop every flit in flight when the adapters are reset, for instance by being reset
+  with them. An init sent before the reset can otherwise bring a side up, and the fresh inits that
+  follow are then a fatal link error.
 - After a fatal error ``phy_tx<c>_valid`` stays 0, every port stops taking new requests and a
-  sticky status bit is set. Recovery is a reset of both adapters by the die's reset controller, and
-  transactions outstanding at the error get no response.
-- A flit that arrives with a bad CRC is answered with a NAK and the sender replays from it, so the
-  PHY may corrupt flits but must keep their order.
+  sticky status bit is set. Recovery is a reset of both adapters by the die's reset controller. The
+  responses that still leave are given in the D2DA interface, Where requests meet.
+- A flit that arrives with a bad CRC is dropped, and the sender replays from it after a NAK or its
+  timeout, so the PHY may corrupt flits but must keep their order.
 
 Test-mode exit
 --------------
 
 The reset synchronizer and the reset distribution flops are on the scan chains, so after a shift they
-hold whatever was shifted in, and for the first four clock edges after ``scan_en`` falls the logic runs
-on shifted state. A window or table write to a random entry is possible in those edges. The die's test
-controller must therefore leave test mode in this order:
+hold whatever was shifted in. Until the low ``rst_n`` has passed through them, as after a fall of
+``rst_n`` (D2DA specification, Reset), the logic runs on shifted state, and a window or table write
+to a random entry is possible. The die's test controller must therefore leave test mode in this order:
 
 1. Drive ``rst_n`` low at least one clock cycle before ``scan_en`` falls.
 2. Lower ``scan_en``.
-3. Keep ``rst_n`` low for at least 8 clock cycles after ``scan_en`` falls. The reset reaches the logic
-   at the fifth edge, and the rest is margin for the asynchronous release.
-4. Release ``rst_n``. The block leaves reset about five edges later.
+3. Keep ``rst_n`` low for at least 8 clock cycles after ``scan_en`` falls. That covers the way through
+   the synchronizer and the distribution stages, with margin for the asynchronous release.
+4. Release ``rst_n``. The block starts as after any reset.
 5. Program the address windows and translation tables again. The sequence clears every window enable
    and every table valid bit, but not the table SRAMs or the window base registers.
 
@@ -296,12 +301,14 @@ channel's transmit pins (replay buffers) or receive pins (receive banks):
 Power
 -----
 
-The block draws 260 mW at TT in sign-off's workload (run whole-8), of which 131 mW is the SRAMs'
-power as the limits give it. The block's grid is an M8 and M9 mesh fed at its M9 pin shapes, and with
-ideal supplies there run whole-8 found a static drop of 2.74% on VDD and 2.68% on VSS, worst at
-channel 3's replay header buffer, against a limit of 3% per rail. Drops of the levels add, so the die's
-grid must leave the block 2.74% of the supply (19.2 mV at 0.7 V) for its own grid, and keep the
-die's own drop to its M9 pins within what the die's budget leaves after that.
+The block's grid is fed at its M9 pin shapes and runs through the M8 and M9 mesh and the M7, M6 and
+M5 straps down to the M2 and M1 rails (D2DA specification, Clock, scan and power). In sign-off's
+workload the block draws 260 mW at TT, of which 131 mW is the SRAMs' power as the limits give it.
+With ideal supplies at the M9 pins, sign-off found a static drop over the whole grid of 2.74% on VDD
+and 2.68% on VSS, worst at channel 3's replay header buffer, within the specification's limit (runs
+whole-8 and rel-1). Drops of the levels add, so the die's grid must leave the block 2.74% of the
+supply (19.2 mV at 0.7 V) for its own grid, and keep the die's own drop to its M9 pins within what
+the die's budget leaves after that.
 
 Not checked
 -----------

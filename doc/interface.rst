@@ -125,7 +125,7 @@ of a W beat whose strobes are not all set. Reads and writes share the stream fai
 lengths of AXI4 are passed on unchanged to the remote. Requests must not cross a 4 KiB boundary, as AXI4 says.
 
 - A port accepts nothing (``awready``, ``wready`` and ``arready`` low) while its logic is in reset, until all four
-  links are up, and after a fatal link error. R and B responses still leave while the links are up.
+  links are up, and after a fatal link error. R and B responses still leave while all four links are up.
 - The AW, W and AR input registers each hold up to two transfers, so a port may take up to two AWs while an
   earlier write's W beats are still arriving. It passes the next AW on to its stream only after the previous
   write's last W beat, and AR requests enter the stream between W beats.
@@ -183,14 +183,19 @@ It decodes every transfer alike: ``ahb_hburst``, ``ahb_hprot`` and bit 0 of ``ah
      - 0
    * - WIN_CTRL write
      - 1, then OKAY, or the two-cycle ERROR response for a refused size code
-   * - TBL_CMD write with command 0 or 3
+   * - TBL_CMD write with command 0
      - 2
-   * - TBL_CMD write with command 1 or 2
+   * - TBL_CMD write with command 1, 2 or 3
      - held until the table access is done (6 on an idle port)
    * - every read
      - 2
    * - transfer of another size than 32 bits
      - none before the two-cycle ERROR response
+
+While ``rst_n`` is low, ``ahb_hreadyout`` is high from the sixth edge after the fall. After ``rst_n``
+rises, counting the first rising edge of ``clk`` after the rise as edge 1, a transfer whose address phase
+is sampled at edge 5 or later is carried out as usual. One sampled at edges 1 to 4 is held with
+``ahb_hreadyout`` low and then carried out as if its address phase had been sampled at edge 5.
 
 A read that follows a write to the same register returns the new value. ``ahb_hrdata`` is unknown until the
 first read completes. Only 32-bit transfers are supported; a
@@ -251,7 +256,7 @@ AHB-Lite says.
      - RW
      - write: bits 6:0 index, bits 9:8 command (1 write the entry from TBL_DATA and set its valid bit, 2 read
        the entry into TBL_DATA, 3 clear its valid bit, 0 none). Read: the last index and command, and bit 31
-       the valid bit of that entry.
+       the valid bit of that entry, 0 after reset.
 
 Windows w from ``NUM_WINDOWS`` up are unmapped. WIN_CTRL and the table valid bits reset to 0, so every window is
 disabled and every table entry invalid after reset. WIN_BASE_LO, WIN_BASE_HI and the TBL_DATA registers are not
@@ -261,8 +266,8 @@ A write of WIN_CTRL with a size code below 12 + log2(128/``NUM_WINDOWS``) (16 at
 refused: the register keeps its value and the transfer ends with an ERROR response. A window's base bits below
 its size are ignored.
 
-A TBL_CMD write holds ``ahb_hreadyout`` low until the command is done, which takes one lookup slot from the
-port. A read command leaves the entry in TBL_DATA_LO and TBL_DATA_HI when the transfer ends.
+A TBL_CMD write of command 1, 2 or 3 holds ``ahb_hreadyout`` low until the command is done, which takes two
+lookup slots from the port. A read command leaves the entry in TBL_DATA_LO and TBL_DATA_HI when the transfer ends.
 
 Where requests meet
 -------------------
@@ -275,10 +280,15 @@ Where requests meet
      - outcome
    * - AHB write to a window or a table entry while its port has traffic
      - The write takes effect for requests that reach the window compare after the write. Requests already past
-       it use the old mapping. Software must quiesce a port to remap it atomically.
+       it use the old mapping, window and table entry alike, so every request uses either the mapping before
+       the write or the one after it. With E the edge that ends the write's data phase, an AR or AW taken at
+       edge E or later uses a new WIN_CTRL, one taken at E + 1 or later a new WIN_BASE_LO or WIN_BASE_HI, and
+       one taken at E - 4 or later the entry and valid bit of a TBL_CMD command 1 or 3 (E ends the TBL_CMD
+       transfer). Earlier requests may use either mapping. Software must quiesce a port to change several
+       registers as one step.
    * - AHB table command against a lookup of the same port
-     - The command takes one lookup slot, and the port's stream waits one cycle. Which of the two goes first is
-       free.
+     - The command takes two lookup slots, and the port's stream waits two cycles. Which of the two goes first
+       is free.
    * - two requests with one ID to different channels
      - The second waits at the port until the first has completed (last R beat or B handshake), so responses
        return in order.
@@ -305,5 +315,7 @@ Where requests meet
    * - the first cycle after reset ends
      - The ports do not accept. A transfer offered then waits, and is taken once all four links are up.
    * - the remote reset alone
-     - Fatal link error: LINK_STATUS shows ERROR and the sticky bit, the ports stop accepting, and outstanding
-       transactions get no response. Recovery is a reset of both adapters.
+     - Fatal link error: LINK_STATUS shows ERROR and the sticky bit, and the ports stop accepting. Which
+       transactions outstanding at the error still get a response, on any channel, is free. Requests already
+       taken for the failed channel may be dropped from the port's stream. Recovery is a reset of both
+       adapters.

@@ -140,7 +140,7 @@ Cycle 0 is the cycle in which the AXI handshake happens. Each later cycle ends w
      - AXI handshake into the port's input register
      - north edge
    * - 1
-     - item select, window compare, hit vector registered
+     - item select, window compare, hit vector and window size codes registered
      - north
    * - 2
      - priority encode, segment select, table index registered
@@ -284,7 +284,8 @@ taken from bit 283 down to bit 0.
      -
      -
 
-A flit of a reserved kind is dropped like an idle flit, and its ``ack`` and ``nak`` are not used.
+A flit of a reserved kind is dropped like an idle flit, and its ``ack`` and ``nak`` are not used. It counts as a
+good non-init flit in link start.
 
 .. list-table:: Payload and info by kind
    :header-rows: 1
@@ -361,11 +362,16 @@ The receiver handles a flit with a good CRC as follows:
   if it is a stored kind.
 - A sequenced flit with any other number is dropped without a NAK. Such a flit is either an old one that
   arrives again in a replay, or one that follows a lost flit, which the sender's timeout recovers.
-- The ``ack`` and ``nak`` fields of every non-init flit are used, idle and dropped flits included.
+- The ``ack`` and ``nak`` fields of every non-init flit except a reserved kind are used, idle and dropped flits
+  included.
 
-A flit with a bad CRC is dropped, and the receiver sends one NAK, a flit with ``nak`` = 1 and ``ack`` = the last
-good number. It sends no further NAK until it has accepted an in-order flit. If it has sent a NAK and accepts
-no in-order flit for 256 cycles, it sends the NAK again.
+A flit with a bad CRC is dropped. While the link is up, the receiver then sends one NAK, a flit with ``nak`` = 1
+and ``ack`` = the last good number, and before link-up it sends none. It sends no further NAK until it has
+accepted an in-order flit. If it has sent a NAK and accepts no in-order flit for 256 cycles, it sends the NAK
+again.
+
+While the link is up, the NAK for a flit sampled on ``phy_rx<c>_data`` at clock edge t, or its ``ack`` if the flit
+is accepted, is in the flit sampled on ``phy_tx<c>_data`` at edge t + 3.
 
 An idle flit is sent in every cycle in which nothing else is, and carries ``ack`` and ``nak``. Idle and init
 flits are neither stored nor credited.
@@ -378,9 +384,9 @@ its number modulo 64 as it is sent. When a NAK arrives, the sender stops grantin
 granted flit has been written into the replay macros, and then sends again every flit from ``ack`` + 1 to the
 newest, in order. The ``ack`` and ``nak`` fields are refreshed and the CRC is computed again, while the credit
 field keeps the value first sent. No new flit is granted until the replay ends. A NAK that arrives during a
-replay restarts the replay from its own ``ack`` + 1 once the reads already issued have left. If flits are
-unacknowledged and ``ack`` has not moved for 256 cycles, the sender replays from the oldest unacknowledged
-flit. A NAK whose ``ack`` is the newest flit sent needs no replay.
+replay restarts the replay from its own ``ack`` + 1 once the reads already issued have left. If flits stay
+unacknowledged for 256 cycles in which ``ack`` does not move and no replay runs, the sender replays from the
+oldest unacknowledged flit. A NAK whose ``ack`` is the newest flit sent needs no replay.
 
 The replay read must wait for the last write, because the macros are single-port. Were the read to win, the
 entry would still hold the flit sent 64 numbers earlier, which has the same 6-bit number, and stale data would
@@ -419,20 +425,27 @@ credits it owes. In every cycle in which a channel grants nothing, may send a se
 it sends a credit-only flit, whatever waits behind a blocked grant. Credit-only flits spend no credit. The
 receiver of a flit counts its credit field only when it accepts the flit in order, so a replay counts it once.
 
+The credit for a stored flit sampled on ``phy_rx<c>_data`` at edge t is in a flit sampled on ``phy_tx<c>_data``
+at edge t + 11 when the response path to its port is free, and in any case no later than one edge after the R or
+B handshake of its beat at the AXI port. Both hold while the channel can send a sequenced flit, so a replay or a
+full window of unacknowledged flits delays the credit.
+
 Link start and errors
 ~~~~~~~~~~~~~~~~~~~~~
 
 After reset each side sends init flits in every cycle. Bit 0 of an init's info, peer seen, says that the sender
 has received a good init. A side records that it has seen the peer at the first good init it receives, and goes
-up once it has seen the peer and then receives either an init with peer seen set or any good non-init flit. It
-then stops sending inits. Because inits carry no sequence number, those still in flight at link-up are harmless,
-and a peer that leaves reset much later is simply waited for. A side accepts sequenced flits, and uses their
-``ack``, as soon as it has seen the peer's init, even before it is up itself, because the peer may go up first and
-send its first sequenced flit at once. A side that is up sends only idle flits until it has received a good
-non-init flit since link-up (the flit that brought it up counts), and only then sequenced flits. Without that
-rule the link model found a hole: a side that went up first and sent a stored flit at once, then was reset alone,
-could come up again on an init sent before its reset, and the peer would take its old flit. A NAK that arrives
-before link-up is acted on at the first flit sent after it.
+up once it has seen the peer and then receives either an init with peer seen set or any good non-init flit. A
+first good init with peer seen set brings the side up at once. The side then stops sending inits. For the flit
+sampled on ``phy_rx<c>_data`` at edge t that makes the peer seen or brings the side up, the block's init with
+peer seen set, or its first non-init flit, is sampled on ``phy_tx<c>_data`` at edge t + 4. Because inits carry
+no sequence number, those still in flight at link-up are harmless, and a peer that leaves reset much later is
+simply waited for. A side accepts sequenced flits, and uses their ``ack``, as soon as it has seen the peer's init,
+even before it is up itself, because the peer may go up first and send its first sequenced flit at once. A side
+that is up sends only idle flits until it has received a good non-init flit since link-up (the flit that brought
+it up counts), and only then sequenced flits. Without that rule the link model found a hole: a side that went up
+first and sent a stored flit at once, then was reset alone, could come up again on an init sent before its
+reset, and the peer would take its old flit.
 
 While the link is up, the following mean that the peer was reset alone or the link is broken, and are a fatal
 link error:
@@ -442,8 +455,10 @@ link error:
 - an ``ack`` outside the window of unacknowledged flits.
 
 A fatal error sets a sticky status bit, stops the channel's grants and makes every port stop accepting new
-transfers. Recovery is a reset of both adapters by the die's reset controller. Transactions outstanding at that
-point get no response.
+transfers. For an error caused by the flit sampled on ``phy_rx<c>_data`` at edge t, ``phy_tx<c>_valid`` and the
+ready outputs of every AXI port are sampled low from edge t + 4. Recovery is a reset of both adapters by the
+die's reset controller. The responses that still leave are given in the interface specification (D2DA interface,
+Where requests meet).
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -540,14 +555,19 @@ Reset
 -----
 
 ``rst_n`` is asynchronous at the pin and synchronized inside by two flops. The synchronized reset is
-distributed through two register stages to each group of units, so the logic enters reset at the fourth clock
-edge after ``rst_n`` falls and leaves it at the fourth edge after ``rst_n`` rises. Reset clears every counter, pointer, valid bit,
-lock table, window enable and table valid bit. Credits return to 128 and sequence numbers to 0. Datapath
-registers are not reset and are qualified by valid bits. The block has one reset domain, so a reset always
-resets the whole block.
+distributed through two register stages to each group of units. At the pins, with the first rising edge of
+``clk`` after a change of ``rst_n`` counted as edge 1:
+
+- After ``rst_n`` falls, ``awready``, ``wready`` and ``arready`` are low after edge 4, so edge 5 samples them
+  low. ``phy_tx<c>_valid``, ``rvalid`` and ``bvalid`` are low after edge 5, so edge 6 samples them low.
+- After ``rst_n`` rises, the first init flit is driven on ``phy_tx<c>_data`` after edge 5, so edge 6 samples it.
+
+Reset clears every counter, pointer, valid bit, lock table, window enable and table valid bit. Credits return
+to 128 and sequence numbers to 0. Datapath registers are not reset and are qualified by valid bits. The block
+has one reset domain, so a reset always resets the whole block.
 
 While in reset, and until all four links are up, no port accepts a transfer, ``phy_tx<c>_valid`` is low except
-for init flits, and arriving flits other than init are dropped.
+for init flits, and arriving flits other than init are dropped until the peer's first good init.
 
 Floorplan
 ---------
@@ -589,7 +609,10 @@ Clock, scan and power
   the east edge. ASAP7 scan flops have no reset, so control flops have a synchronous reset. Clock gates are
   ICGx1 with SE on ``scan_en``.
 - Vt: LVT for everything, SLVT on critical paths only, at most 32% of cells.
-- Power grid: M1 and M2 rails, an M8 and M9 mesh, stacked vias down to the rails, no signal above M7. The
-  static drop limit is 3% per rail, 21 mV at the typical 0.7 V supply, at the workload's power plus 3 mW for
-  each 64x256 macro and 1.5 mW for each smaller one (54 mW for the 24). The budget gives 1% each to the mesh, the via
-  stacks and the rails.
+- Power grid: M1 and M2 rails along the rows, core straps on M5 every 2.7 um, M6 every 5.4 um and M7 every
+  21.6 um, and an M8 and M9 mesh (21.6 um and 43.2 um pitch) fed at the block's M9 pins. Vias connect M1 to
+  M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9, and the macros' M4 supply bars connect to the M5
+  straps. No signal runs above M7.
+- The static drop limit is 3% per rail, 21 mV at the typical 0.7 V supply, at the workload's power plus 3 mW
+  for each 64x256 macro and 1.5 mW for each smaller one (54 mW for the 24). The limit holds for the whole grid,
+  from the M9 pins to the cells and macros, and is not divided among the layers.
