@@ -57,7 +57,13 @@
       "+test=reset",
       "+test=start",
       "+test=windows",
-      "+test=backlog +order"
+      "+test=backlog +order",
+      "+test=reserved",
+      "+test=ahb_reset",
+      "+test=remap",
+      "+test=early_nak",
+      "+test=bucket",
+      "+test=single_reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -384,12 +384,55 @@ package d2da_ref_pkg;
     return initial_word(word);
   endfunction
 
+  // REQUESTS WITH MORE THAN ONE LAWFUL MAPPING
+  // A request that meets a remap may take any mapping that the registers held while it waited.
+  // The remote picks the candidate that its flit matches, and a request that no flit matched must
+  // have been answered by the port with DECERR.
+  localparam int MAX_CANDIDATES = 3;
+
+  typedef struct {
+    bit           write;
+    int           port;
+    int           count;
+    bit           decerr [MAX_CANDIDATES];
+    logic [1:0]   channel [MAX_CANDIDATES];
+    request_t     request [MAX_CANDIDATES];
+    translation_t translation [MAX_CANDIDATES];
+    beat_t        beat;                    // single-beat writes only
+    int           chosen;
+  } choice_t;
+
+  choice_t choices [int];                  // by serial
+
   function automatic void clear_scoreboard();
     for (int i = 0; i < CHANNELS * PORTS; i++) begin
       expected_ar[i].delete();
       expected_aw[i].delete();
       expected_w[i].delete();
     end
+    choices.delete();
+  endfunction
+
+  // The W beat of a write is expected only once its AW has shown which channel it took.
+  function automatic bit match_choice(input int channel, input bit is_aw, input request_t request);
+    foreach (choices[serial]) begin
+      if (choices[serial].chosen < 0 && choices[serial].write == is_aw &&
+          choices[serial].port == int'(request.port)) begin
+        for (int k = 0; k < choices[serial].count; k++) begin
+          request_t expected;
+          expected = choices[serial].request[k];
+          expected.tag = request.tag;
+          if (!choices[serial].decerr[k] && int'(choices[serial].channel[k]) == channel && expected == request) begin
+            choices[serial].chosen = k;
+            if (is_aw) begin
+              expected_w[channel * PORTS + choices[serial].port].push_back(choices[serial].beat);
+            end
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
   endfunction
 
   // CHECK REPORTING

@@ -26,7 +26,12 @@ module d2da_remote
   bit     corrupt_rx_idle [CHANNELS];        // corrupt the next idle flit received
   bit     corrupt_tx_idle [CHANNELS];        // corrupt the next idle flit sent
   bit     fatal_expected = 0;                // the adapter may fall silent
-  bit     corrupt_first_init = 0;            // corrupt the first init sent after each reset
+  bit     corrupt_first_init [CHANNELS];     // corrupt the first init sent after each reset
+  bit     corrupt_first_r [CHANNELS];        // corrupt the next R flit sent, replays excepted
+  int     reserved_kind [CHANNELS];          // send this kind once in place of an idle flit, 0 for none
+  int     reserved_ack_step [CHANNELS];      // its ack, counted on from the remote's own
+  bit     reserved_nak [CHANNELS];
+  int     intake_rate = 1;                   // receive entries read out a cycle
   longint forced_nak [CHANNELS][$];          // cycles in which a NAK goes out whatever was received
   longint ack_hold_until [CHANNELS];         // keep sending the ack of the hold start until this cycle
   int     init_hold [CHANNELS];              // idle flits sent in place of the first inits after reset
@@ -46,7 +51,11 @@ module d2da_remote
   int     credit_returns_seen [CHANNELS];    // credit-only flits from the adapter that carried credit
   int     flop_tags_seen [CHANNELS];         // AR flits with a tag from 224 up
   int     ars_seen [CHANNELS];
+  int     aws_seen [CHANNELS];
   longint flits_accepted [CHANNELS];
+  longint b_sent_cycle [CHANNELS];           // last B flit sent
+  longint corrupted_r_cycle [CHANNELS];
+  logic [5:0] corrupted_r_seq [CHANNELS];
 
   // LINK STATE
   localparam int STATE_INIT = 0;
@@ -57,6 +66,7 @@ module d2da_remote
   bit     adapter_talking [CHANNELS];        // a good non-init flit arrived since link-up
   bit     fresh [CHANNELS];                  // first cycle out of reset
   bit     adapter_sequenced [CHANNELS];      // the adapter has sent a sequenced flit since link-up
+  bit     silence_reported [CHANNELS];
   int     held_sent [CHANNELS];
   int     held_seen [CHANNELS];
   logic [5:0] held_ack [CHANNELS];
@@ -160,6 +170,10 @@ module d2da_remote
       credit_returns_seen[c] = 0;
       flop_tags_seen[c] = 0;
       ars_seen[c] = 0;
+      aws_seen[c] = 0;
+      b_sent_cycle[c] = -1;
+      corrupted_r_cycle[c] = -1;
+      corrupted_r_seq[c] = '0;
     end
   endfunction
 
@@ -191,6 +205,7 @@ module d2da_remote
       strobe_value[c] = '0;
       fresh[c] = 1;
       adapter_sequenced[c] = 0;
+      silence_reported[c] = 0;
       forced_nak[c].delete();
       ack_hold_until[c] = -1;
       talk_flit_cycle[c] = -1;
@@ -212,6 +227,11 @@ module d2da_remote
     job_order = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       init_hold[c] = 0;
+      corrupt_first_init[c] = 0;
+      corrupt_first_r[c] = 0;
+      reserved_kind[c] = 0;
+      reserved_ack_step[c] = 0;
+      reserved_nak[c] = 0;
     end
     clear_statistics();
     clear_state();
@@ -230,6 +250,7 @@ module d2da_remote
     nak_pending[c] = 0;
     replaying[c] = 0;
     ack_moved_cycle[c] = cycle;
+    silence_reported[c] = 0;
   endfunction
 
   // REPLAY CONTROL
@@ -298,8 +319,9 @@ module d2da_remote
     bit           corrupt;
     word = word_in;
     if (!valid) begin
-      if (state[c] == STATE_UP && adapter_talking[c] && !fatal_expected) begin
+      if (state[c] == STATE_UP && adapter_talking[c] && !fatal_expected && !silence_reported[c]) begin
         fail($sformatf("channel %0d: phy_tx valid low while the link is up", c));
+        silence_reported[c] = 1;
       end
       return;
     end
@@ -420,6 +442,9 @@ module d2da_remote
     end
     if (flit.header.info != 0) begin
       fail($sformatf("channel %0d: request flit with info %h", c, flit.header.info));
+    end
+    if (match_choice(c, is_aw, request)) begin
+      return request;
     end
     key = c * PORTS + int'(request.port);
     if (is_aw && expected_aw[key].size() == 0 || !is_aw && expected_ar[key].size() == 0) begin
@@ -572,6 +597,7 @@ module d2da_remote
       end
       KIND_AW: begin
         write_context_t context_new;
+        aws_seen[c]++;
 
         // A port's next AW enters its stream after the last W beat of its previous write.
         foreach (aw_order[c][i]) begin
@@ -654,6 +680,7 @@ module d2da_remote
     flit.payload[7:0] = job.id;
     flit.payload[9:8] = job.port;
     queued_flits[c]--;
+    b_sent_cycle[c] = cycle;
   endfunction
 
   function automatic void take_r(input int c, output flit_t flit);
@@ -745,7 +772,9 @@ module d2da_remote
     int           outstanding;
     logic [5:0]   ack;
     logic         nak;
+    bit           replaying_flit;
     flit = '0;
+    replaying_flit = 0;
 
     // An idle flit in place of an init must not bring the adapter up, because the adapter has not
     // seen an init yet.
@@ -759,7 +788,7 @@ module d2da_remote
       flit.header.kind = KIND_INIT;
       flit.header.info[0] = peer_seen[c] && !fresh[c];
       word = phy_word(flit);
-      if (fresh[c] && corrupt_first_init) begin
+      if (fresh[c] && corrupt_first_init[c]) begin
         word[7] = !word[7];
         corrupted_tx[c]++;
       end
@@ -800,6 +829,7 @@ module d2da_remote
       outstanding = MAX_UNACKED;
     end
     if (replaying[c]) begin
+      replaying_flit = 1;
       flit = replay_buffer[c][replay_seq[c]];
       replay_seq[c]++;
       if (replay_seq[c] == next_seq[c]) begin
@@ -836,7 +866,26 @@ module d2da_remote
     end
     flit.header.ack = ack;
     flit.header.nak = nak;
+
+    // reserved kind in place of an idle flit, with a payload and number that must not matter
+    if (reserved_kind[c] != 0 && flit.header.kind == KIND_IDLE && !nak && adapter_talking[c] &&
+        !corrupt_tx_idle[c]) begin
+      flit.header.kind = 3'(reserved_kind[c]);
+      flit.header.seq = next_seq[c];
+      flit.header.ack = ack + 6'(reserved_ack_step[c]);
+      flit.header.nak = reserved_nak[c];
+      flit.payload = mix256(longint'(cycle) ^ 64'h7E5E_7000);
+      reserved_kind[c] = 0;
+    end
     word = phy_word(flit);
+
+    if (corrupt_first_r[c] && flit.header.kind == KIND_R && !replaying_flit) begin
+      word[100] = !word[100];
+      corrupt_first_r[c] = 0;
+      corrupted_r_cycle[c] = cycle;
+      corrupted_r_seq[c] = flit.header.seq;
+      corrupted_tx[c]++;
+    end
 
     // error injection on the wire
     if (corrupt_tx_idle[c] && flit.header.kind == KIND_IDLE ||
@@ -871,7 +920,9 @@ module d2da_remote
       if (reset) begin
         outbound[c].push_back('0);
       end else begin
-        intake(c);
+        for (int k = 0; k < intake_rate; k++) begin
+          intake(c);
+        end
         outbound[c].push_back(transmit(c));
       end
       out = '0;

@@ -1,4 +1,6 @@
-module d2da_tb;
+module d2da_tb #(
+  parameter int NUM_WINDOWS = 8                 // design's window count, passed with D2DA_TB_WINDOWS
+);
   import d2da_ref_pkg::*;
 
   timeunit 1ns;
@@ -169,7 +171,14 @@ module d2da_tb;
   end
 
   // DESIGN AND REMOTE ADAPTER
+  // A netlist has no parameter, so the window count is passed only when D2DA_TB_WINDOWS is defined.
+`ifdef D2DA_TB_WINDOWS
+  d2da #(
+    .NUM_WINDOWS (NUM_WINDOWS)
+  ) dut (
+`else
   d2da dut (
+`endif
     .clk,
     .rst_n              (pin_rst_n),
 
@@ -424,6 +433,8 @@ module d2da_tb;
     longint       taken_cycle;
     longint       done_cycle;
     bit           done;
+    bit           dual;                    // mapping chosen among the candidates in choices
+    bit           resolved;
   } transaction_t;
 
   transaction_t transactions [int];
@@ -503,6 +514,19 @@ module d2da_tb;
   int         replay_latency_max = -1;
   int         replay_latency_by_channel [CHANNELS] = '{default: -1};
   bit         probing = 0;
+  longint     port_r_beats [PORTS];
+  logic [5:0] rx_last_ack [CHANNELS];      // ack of the last good flit that may carry one
+  longint     reserved_seen_cycle [CHANNELS];
+  logic [5:0] reserved_seen_ack [CHANNELS];
+  logic [5:0] reserved_seen_newest [CHANNELS];
+  logic [5:0] reserved_seen_last_ack [CHANNELS];
+  bit         nak_probe [CHANNELS];        // time the NAK of the next bad flit received
+  longint     nak_probe_cycle [CHANNELS];
+  int         nak_probe_latency [CHANNELS];
+  int         nak_flits_before_probe [CHANNELS];
+  int         aw_watch_channel = -1;       // first AW with AWID 0x5A from aw_watch_port
+  int         aw_watch_port = 0;
+  longint     aw_watch_cycle = -1;
 
   typedef struct {
     logic [2:0]  kind;
@@ -607,6 +631,8 @@ module d2da_tb;
     t.taken_cycle = -1;
     t.done_cycle = -1;
     t.done = 0;
+    t.dual = 0;
+    t.resolved = 0;
     return t;
   endfunction
 
@@ -743,7 +769,7 @@ module d2da_tb;
     if (open_reads[p] > max_open_reads[p]) begin
       max_open_reads[p] = open_reads[p];
     end
-    if (!t.translation.decerr) begin
+    if (!t.dual && !t.translation.decerr) begin
       expected_ar[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
       if (probing) begin
         probes[t.translation.channel].push_back('{KIND_AR, t.translation.remote_addr, cycle, p});
@@ -762,7 +788,7 @@ module d2da_tb;
     transactions[serial] = t;
     writes_open[p][t.id].push_back(serial);
     writes_taken[p]++;
-    if (!t.translation.decerr) begin
+    if (!t.dual && !t.translation.decerr) begin
       expected_aw[int'(t.translation.channel) * PORTS + p].push_back(expected_request(t));
       if (probing) begin
         probes[t.translation.channel].push_back('{KIND_AW, t.translation.remote_addr, cycle, p});
@@ -777,7 +803,7 @@ module d2da_tb;
     serial = write_data_queue[p][0];
     prepare(serial);
     t = transactions[serial];
-    if (!t.translation.decerr) begin
+    if (!t.dual && !t.translation.decerr) begin
       beat.data = wdata[p];
       beat.strobe = wstrb[p];
       beat.last = wlast[p];
@@ -805,7 +831,13 @@ module d2da_tb;
       return;
     end
     serial = reads_open[p][id][0];
+    if (transactions[serial].dual && !transactions[serial].resolved) begin
+      resolve_choice(serial);
+    end
     t = transactions[serial];
+    if (measuring) begin
+      port_r_beats[p]++;
+    end
     if (t.expected_resp == RESP_DECERR) begin
       expected = '0;
     end else begin
@@ -852,6 +884,9 @@ module d2da_tb;
       return;
     end
     serial = writes_open[p][id].pop_front();
+    if (transactions[serial].dual && !transactions[serial].resolved) begin
+      resolve_choice(serial);
+    end
     t = transactions[serial];
     if (order_logging) begin
       b_order[p].push_back(id);
@@ -1161,7 +1196,15 @@ module d2da_tb;
       tx_replaying[c] = 0;
       replay_watch[c] = 0;
       probes[c].delete();
+      rx_last_ack[c] = 6'd63;
+      reserved_seen_cycle[c] = -1;
+      nak_probe[c] = 0;
+      nak_probe_cycle[c] = -1;
+      nak_probe_latency[c] = -1;
+      nak_flits_before_probe[c] = 0;
     end
+    aw_watch_channel = -1;
+    aw_watch_cycle = -1;
   endfunction
 
   function automatic void watch_tx(input int c);
@@ -1178,6 +1221,16 @@ module d2da_tb;
     end
     if (!rst_n || !phy_tx_valid[c]) begin
       return;
+    end
+    if (nak_probe_cycle[c] >= 0 && nak_probe_latency[c] < 0 && header.kind != KIND_INIT && header.nak) begin
+      nak_probe_latency[c] = int'(cycle - nak_probe_cycle[c]);
+    end
+    if (c == aw_watch_channel && aw_watch_cycle < 0 && header.kind == KIND_AW) begin
+      request_t request;
+      request = unpack_request(phy_tx_data[c][255:0]);
+      if (int'(request.port) == aw_watch_port && request.id == 8'h5A) begin
+        aw_watch_cycle = cycle;
+      end
     end
     if (tx_init_only && (header.kind != KIND_INIT || header.info[0] || !crc_good(phy_tx_data[c]))) begin
       fail($sformatf("channel %0d: flit of kind %0d before the remote left reset", c, header.kind));
@@ -1258,10 +1311,27 @@ module d2da_tb;
       rx_payload++;
       rx_by_channel[c]++;
     end
+    if (nak_probe[c] && !crc_good(phy_rx_data[c])) begin
+      nak_probe[c] = 0;
+      nak_probe_cycle[c] = cycle;
+      nak_flits_before_probe[c] = tx_nak_flits[c];
+    end
+
+    // reserved kinds carry no ack
+    if (crc_good(phy_rx_data[c]) && header.kind > KIND_B) begin
+      reserved_seen_cycle[c] = cycle;
+      reserved_seen_ack[c] = header.ack;
+      reserved_seen_newest[c] = tx_newest[c];
+      reserved_seen_last_ack[c] = rx_last_ack[c];
+      return;
+    end
+    if (crc_good(phy_rx_data[c]) && header.kind != KIND_INIT) begin
+      rx_last_ack[c] = header.ack;
+    end
 
     // A NAK starts a watch only when the flit after its ack has already left and no replay is running.
   // A NAK that meets a running replay or watch is not timed, because its first flit may be ambiguous.
-    if (header.kind != KIND_INIT && header.kind != 3'd7 && header.nak && crc_good(phy_rx_data[c])) begin
+    if (header.kind != KIND_INIT && header.nak && crc_good(phy_rx_data[c])) begin
       int unacked;
       unacked = seq_distance(header.ack, tx_newest[c]);
       if (replay_watch[c] || tx_replaying[c]) begin
@@ -1294,6 +1364,14 @@ module d2da_tb;
     if (cycle >= watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
       finish_run();
+    end
+  end
+
+  // AHB-Lite requires hreadyout high during reset. It is judged from the edge at which the logic is
+  // surely in reset, because the flops are unknown before that at power-up.
+  always @(posedge clk) begin
+    if (!scan_quiet && !rst_n && cycle >= reset_fall_cycle + 6 && !ahb_hreadyout) begin
+      fail("ahb_hreadyout low while rst_n is low");
     end
   end
 
@@ -1516,13 +1594,16 @@ module d2da_tb;
     end
   endtask
 
-  // The window count is a parameter of the design, read from the ID register.
+  // The window count is a parameter of the design, read from the ID register. Only the fault
+  // runs cover 32 windows.
+  bit all_window_counts = 0;
+
   task automatic learn_windows();
     logic [31:0] data;
     repeat (6) @(posedge clk);
     reg_read(REG_ID, data);
-    if (data[31:16] != 16'hD2DA || !(data[15:0] inside {16'd8, 16'd16})) begin
-      fail($sformatf("ID register reads %h; the bench covers 8 and 16 windows", data));
+    if (data[31:16] != 16'hD2DA || !(data[15:0] inside {16'd8, 16'd16} || all_window_counts && data[15:0] == 16'd32)) begin
+      fail($sformatf("ID register reads %h; the bench covers 8 and 16 windows, the fault runs also 32", data));
     end else begin
       num_windows = int'(data[15:0]);
     end
@@ -1563,7 +1644,7 @@ module d2da_tb;
         foreach (transactions[serial]) begin
           if (transactions[serial].port == p && !transactions[serial].done) begin
             fail($sformatf("%s: port %0d %s %0d id %0d at %h not complete (address %s, %0d W beats, %0d R beats)",
-                           what, p, transactions[serial].write ? "write" : "read", serial, transactions[serial].id,
+                           what, p, direction_name(transactions[serial].write), serial, transactions[serial].id,
                            transactions[serial].addr, transactions[serial].address_taken ? "taken" : "waiting",
                            transactions[serial].beats_sent, transactions[serial].beats_received));
             break;
@@ -2402,13 +2483,17 @@ module d2da_tb;
     all_generators(GEN_RANDOM);
     repeat (600) @(posedge clk);
     u_remote.fatal_expected = 1;
-    u_remote.corrupt_first_init = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.corrupt_first_init[c] = 1;
+    end
     @(posedge clk);
     remote_reset <= 1'b1;
     repeat (20) @(posedge clk);
     remote_reset <= 1'b0;
     repeat (2) @(posedge clk);
-    u_remote.corrupt_first_init = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_remote.corrupt_first_init[c] = 0;
+    end
     repeat (150) @(posedge clk);
     reg_read(REG_LINK_STATUS, status);
     if (status[11:0] != 12'hFAA) begin
@@ -3065,6 +3150,612 @@ module d2da_tb;
     end
   endtask
 
+  // RESERVED KINDS FROM THE REMOTE
+  // Light traffic on channel 0, and one flit of a reserved kind in place of an idle flit. With
+  // nak 0 its ack lies beyond the window of unacknowledged flits. With nak 1 it carries the
+  // remote's own ack while flits are unacknowledged, so that using it would start a replay.
+  task automatic reserved_round(input bit nak_form, input int kind);
+    string       what;
+    int          serial;
+    int          step;
+    int          replays_before;
+    int          replays_after;
+    int          jumps_before;
+    int          unacked;
+    longint      limit;
+    logic [31:0] status;
+
+    what = $sformatf("reserved kind %0d with nak %0d", kind, nak_form);
+    start_links(nak_form ? 20 : 2);
+    program_window0(0, MAP_OWN);
+    settle_remote(0);
+    all_ready(100);
+    for (int i = 0; i < 48; i++) begin
+      serial = issue(0, i % 4 == 3, i % 8, window0_address(0, fast_offset(600 + i, 0)), 0);
+      transactions[serial].not_before = cycle + 5 * i;
+    end
+    repeat (60) @(posedge clk);
+    read_counter(REG_REPLAYS, 0, replays_before);
+    jumps_before = tx_jumps[0];
+
+    step = nak_form ? 0 : 20 + random_below(31);
+    u_remote.reserved_ack_step[0] = step;
+    u_remote.reserved_nak[0] = nak_form;
+    u_remote.reserved_kind[0] = kind;
+    limit = cycle + 200;
+    while (reserved_seen_cycle[0] < 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (reserved_seen_cycle[0] < 0) begin
+      fail($sformatf("%s: the flit never reached phy_rx0", what));
+    end
+
+    // the flit must be one that the block would have acted on
+    unacked = seq_distance(reserved_seen_last_ack[0], reserved_seen_newest[0]);
+    if (!nak_form && seq_distance(reserved_seen_last_ack[0], reserved_seen_ack[0]) <= unacked) begin
+      fail($sformatf("%s: ack %0d is inside the window of %0d unacknowledged flits", what, reserved_seen_ack[0],
+                     unacked));
+    end
+    if (nak_form && seq_distance(reserved_seen_ack[0], reserved_seen_newest[0]) == 0) begin
+      fail($sformatf("%s: no flit was unacknowledged when the flit arrived", what));
+    end
+    $display("%s: ack %0d, %0d flits unacknowledged (newest %0d)", what, reserved_seen_ack[0], unacked,
+             reserved_seen_newest[0]);
+
+    repeat (40) @(posedge clk);
+    reg_read(REG_LINK_STATUS, status);
+    if (status[11:0] != 12'h055) begin
+      fail($sformatf("%s: LINK_STATUS %h, expected every link up and no fatal error", what, status));
+    end
+    read_counter(REG_REPLAYS, 0, replays_after);
+    if (replays_after != replays_before || tx_jumps[0] != jumps_before) begin
+      fail($sformatf("%s: REPLAYS_0 went from %0d to %0d, %0d replays seen on phy_tx0", what, replays_before,
+                     replays_after, tx_jumps[0] - jumps_before));
+    end
+    drain(3000, what);
+    check_remote_drained(what);
+    check_clean_link(what);
+  endtask
+
+  task automatic test_reserved();
+    for (int form = 0; form < 2; form++) begin
+      for (int kind = 5; kind <= 7; kind++) begin
+        reserved_round(form == 1, kind);
+      end
+    end
+  endtask
+
+  // AHB-LITE TRANSFERS AROUND THE END OF RESET
+  // One transfer whose address phase is driven for the k-th edge after the rise. A slave may
+  // hold hreadyout low before the address is sampled, so the sampling edge is reported.
+  task automatic transfer_after_rise(input longint rise, input logic [31:0] addr, input bit write,
+                                     input logic [31:0] data_in, output logic [31:0] data_out, output bit error,
+                                     output int sampled, output int waits);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= addr;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'b010;
+    do begin
+      @(posedge clk);
+    end while (!ahb_hreadyout && cycle < rise + 64);
+    sampled = int'(cycle - rise);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data_in;
+    waits = 0;
+    do begin
+      @(posedge clk);
+      waits++;
+    end while (!ahb_hreadyout && waits < 64);
+    waits--;
+    if (!ahb_hreadyout) begin
+      fail($sformatf("AHB %s of %h after reset never ended", direction_name(write), addr));
+    end
+    data_out = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  // The simulator pads a string picked by the conditional operator, so names are picked by if.
+  function automatic string direction_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string transfer_name(input bit write);
+    if (write) begin
+      return "write of TBL_DATA_LO";
+    end
+    return "read of ID";
+  endfunction
+
+  function automatic string response_name(input bit error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
+
+  task automatic test_ahb_reset();
+    logic [31:0] id_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] stored;
+    bit          error;
+    int          sampled;
+    int          waits;
+    longint      rise;
+    string       what;
+
+    start_links(4);
+    reg_read(REG_ID, id_value);
+    if (id_value != 32'hD2DA_0000 + 32'(NUM_WINDOWS)) begin
+      fail($sformatf("ID reads %h, expected %h", id_value, 32'hD2DA_0000 + 32'(NUM_WINDOWS)));
+    end
+
+    // address phases sampled at edges 1 to 4, while the logic is in reset, and 5 and 6 after it
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        bit write;
+        write = pass == 0;
+        what = $sformatf("AHB %s sampled at edge %0d after rst_n rose", transfer_name(write), edge_number);
+        old_value = random_word();
+        new_value = random_word() ^ 32'h8000_0001;
+        if (new_value == old_value) begin
+          new_value = ~old_value;
+        end
+        if (write) begin
+          reg_write(REG_TBL_DATA_LO, old_value);
+          reg_expect(REG_TBL_DATA_LO, old_value, "TBL_DATA_LO before reset");
+        end
+        assert_reset(10);
+        release_reset(4, 0);
+        rise = cycle;
+        repeat (edge_number - 1) @(posedge clk);
+        transfer_after_rise(rise, write ? REG_TBL_DATA_LO : REG_ID, write, new_value, data, error, sampled, waits);
+        $display("%s: address sampled at edge %0d, %0d wait states, %s", what, sampled, waits,
+                 response_name(error));
+        if (sampled < edge_number) begin
+          fail($sformatf("%s: address sampled at edge %0d", what, sampled));
+        end
+        repeat (10) @(posedge clk);
+        if (write) begin
+          reg_read(REG_TBL_DATA_LO, stored);
+          if (!error && stored != new_value) begin
+            fail($sformatf("%s: OKAY, but TBL_DATA_LO reads %h, written %h (before reset %h)", what, stored, new_value,
+                           old_value));
+          end
+        end else if (!error && data != id_value) begin
+          fail($sformatf("%s: OKAY with %h, ID is %h", what, data, id_value));
+        end
+        if (edge_number >= 5 && error) begin
+          fail($sformatf("%s: ERROR response after the logic left reset", what));
+        end
+        wait_link_up();
+      end
+    end
+  endtask
+
+  // REMAP WHILE REQUESTS WAIT IN THE PORT PIPELINE
+  // A read to window 1 on channel 3 is held at the remote, so a read of the same ID bucket to
+  // window 0 waits at the port and the requests behind it stay in the lookup stages while window
+  // 0 is rewritten. Each of those requests may take the mapping of any register state it met.
+  localparam logic [47:0] REMAP_BASE = 48'h1234_5600_0000;
+  localparam logic [47:0] HELD_BASE = 48'h0ABC_0000_0000;
+
+  window_t     state_windows [MAX_CANDIDATES][32];
+  logic [63:0] state_entries [MAX_CANDIDATES][TABLE_ENTRIES];
+  logic        state_valid [MAX_CANDIDATES][TABLE_ENTRIES];
+  int          state_count = 0;
+  int          state_uses [MAX_CANDIDATES];
+
+  function automatic void save_state(input int port);
+    for (int w = 0; w < 32; w++) begin
+      state_windows[state_count][w] = windows[port][w];
+    end
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      state_entries[state_count][i] = entries[port][i];
+      state_valid[state_count][i] = entry_valid[port][i];
+    end
+    state_count++;
+  endfunction
+
+  function automatic void load_state(input int k, input int port);
+    for (int w = 0; w < 32; w++) begin
+      windows[port][w] = state_windows[k][w];
+    end
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      entries[port][i] = state_entries[k][i];
+      entry_valid[port][i] = state_valid[k][i];
+    end
+  endfunction
+
+  // The model holds the state that the registers hold now, so it is saved and restored around the
+  // look-ups.
+  function automatic int submit_dual(input transaction_t t_in);
+    transaction_t t;
+    choice_t      choice;
+    int           serial;
+    int           current;
+    t = t_in;
+    current = state_count;
+    save_state(t.port);
+    choice.write = t.write;
+    choice.port = t.port;
+    choice.count = current;
+    choice.chosen = -1;
+    for (int k = 0; k < current; k++) begin
+      load_state(k, t.port);
+      t.translation = translate(t.port, t.addr);
+      choice.translation[k] = t.translation;
+      choice.decerr[k] = t.translation.decerr;
+      choice.channel[k] = t.translation.channel;
+      choice.request[k] = expected_request(t);
+    end
+    load_state(current, t.port);
+    state_count = current;
+    t.dual = 1;
+    t.translated = 1;
+    t.translation = choice.translation[0];
+    serial = submit(t);
+    t = transactions[serial];
+    choice.beat.data = write_data(serial, 0);
+    choice.beat.strobe = write_strobe(t, 0);
+    choice.beat.last = 1'b1;
+    choices[serial] = choice;
+    return serial;
+  endfunction
+
+  function automatic void resolve_choice(input int serial);
+    transaction_t t;
+    choice_t      choice;
+    bit           lawful;
+    t = transactions[serial];
+    choice = choices[serial];
+    t.resolved = 1;
+    if (choice.chosen >= 0) begin
+      t.translation = choice.translation[choice.chosen];
+      t.expected_resp = error_address(t.translation.remote_addr) ? RESP_SLVERR : RESP_OKAY;
+      state_uses[choice.chosen]++;
+    end else begin
+      lawful = 0;
+      for (int k = 0; k < choice.count; k++) begin
+        if (choice.decerr[k]) begin
+          lawful = 1;
+          state_uses[k]++;
+          break;
+        end
+      end
+      if (!lawful) begin
+        fail($sformatf("port %0d: %s %0d id %0d at %h answered by the port, but every mapping sends it to a channel",
+                       t.port, direction_name(t.write), serial, t.id, t.addr));
+      end
+      t.translation.decerr = 1;
+      t.expected_resp = RESP_DECERR;
+    end
+    transactions[serial] = t;
+  endfunction
+
+  function automatic logic [63:0] random_entry(input int channel);
+    logic [47:0] base;
+    base = {4'(random_below(16)), 32'(random_word()), 12'b0};
+    return make_entry(base, channel, random_below(16), random_below(4));
+  endfunction
+
+  task automatic remap_case(input int port, input bit disable_form);
+    string       what;
+    int          segments;
+    int          old_code;
+    int          segment_size;
+    int          count;
+    int          held;
+    int          serial;
+    int          duals [$];
+    logic [47:0] addr;
+    logic [63:0] fresh_entry;
+    transaction_t t;
+
+    segments = 128 / num_windows;
+    old_code = disable_form ? 18 : 21;
+    segment_size = old_code - segment_bits();
+    what = $sformatf("remap by window size, port %0d", port);
+    if (disable_form) begin
+      what = $sformatf("remap by disable and table command, port %0d", port);
+    end
+
+    // window 1 on channel 3, window 0 on channels 1 and 2
+    set_window(port, 1, HELD_BASE, 16, 1);
+    for (int k = 0; k < segments; k++) begin
+      set_entry(port, segments + k, random_entry(3));
+    end
+    set_window(port, 0, REMAP_BASE, old_code, 1);
+    for (int k = 0; k < segments; k++) begin
+      if (disable_form && k == 1) begin
+        clear_entry(port, k);
+      end else begin
+        set_entry(port, k, random_entry(disable_form ? 2 : 1 + random_below(2)));
+      end
+    end
+    fresh_entry = random_entry(1);
+
+    // register states: before the first write, after it, and after the table command
+    state_count = 0;
+    for (int k = 0; k < MAX_CANDIDATES; k++) begin
+      state_uses[k] = 0;
+    end
+    save_state(port);
+    if (disable_form) begin
+      windows[port][0].enable = 1'b0;
+      save_state(port);
+      entries[port][1] = fresh_entry;
+      entry_valid[port][1] = 1'b1;
+      save_state(port);
+    end else begin
+      windows[port][0].size_code = 6'd17;
+      save_state(port);
+    end
+    load_state(0, port);
+
+    // the held read, then the read that waits for it and the requests behind
+    u_remote.hold_responses[3] = 1;
+    held = issue(port, 0, 8'h20, HELD_BASE + 48'(random_below(2048) * 32), 0);
+    wait_responses_ready(4'h8, 1, what);
+    if (disable_form) begin
+      addr = REMAP_BASE + (48'd2 << segment_size) + 48'(random_below(1 << (segment_size - 5)) * 32);
+    end else begin
+      addr = REMAP_BASE + 48'(random_below(32) * 4096 + random_below(128) * 32);
+    end
+    duals.push_back(submit_dual(blank_transaction(port, 0, 8'hC7, addr, 0, 5, BURST_INCR)));
+    count = 1 + random_below(4);
+    for (int i = 0; i < count; i++) begin
+      bit write;
+      if (disable_form) begin
+        write = 0;
+        addr = REMAP_BASE + (48'd1 << segment_size) + 48'(random_below(1 << (segment_size - 5)) * 32);
+      end else begin
+        write = chance(40);
+        addr = REMAP_BASE + 48'((32 + i + 4 * random_below(120)) * 4096 + random_below(128) * 32);
+      end
+      duals.push_back(submit_dual(blank_transaction(port, write, 8'h03, addr, 0, 5, BURST_INCR)));
+    end
+
+    // the remap, then the held response
+    repeat (10 + random_below(31)) @(posedge clk);
+    if (disable_form) begin
+      reg_write(REG_TBL_DATA_LO + 32'(port * PORT_STRIDE), fresh_entry[31:0]);
+      reg_write(REG_TBL_DATA_HI + 32'(port * PORT_STRIDE), fresh_entry[63:32]);
+      reg_write(window_register(port, 0, 8), {1'b0, 25'b0, 6'(old_code)});
+      table_command(port, 1, TBL_WRITE);
+    end else begin
+      reg_write(window_register(port, 0, 8), {1'b1, 25'b0, 6'd17});
+    end
+    load_state(state_count - 1, port);
+    repeat (1 + random_below(20)) @(posedge clk);
+    u_remote.hold_responses[3] = 0;
+    drain(3000, what);
+
+    // a request answered by the port must not also have reached the remote
+    foreach (duals[i]) begin
+      t = transactions[duals[i]];
+      if (t.resolved && t.translation.decerr && choices[duals[i]].chosen >= 0) begin
+        fail($sformatf("%s: request %0d id %0d got DECERR and also reached channel %0d", what, duals[i], t.id,
+                       choices[duals[i]].channel[choices[duals[i]].chosen]));
+      end
+    end
+    $display("%s: %0d requests met the remap; register states used: %0d, %0d, %0d", what, duals.size(),
+             state_uses[0], state_uses[1], state_uses[2]);
+    check_remote_drained(what);
+  endtask
+
+  task automatic test_remap();
+    int other;
+    other = 1 + random_below(PORTS - 1);
+    start_links(3);
+    settle_remote(0);
+    all_ready(100);
+    remap_case(0, 0);
+    remap_case(0, 1);
+    remap_case(other, 0);
+    remap_case(other, 1);
+    check_clean_link("remap");
+  endtask
+
+  // NAK AROUND LINK-UP
+  // The remote's first init on channel 1 is corrupted and arrives after the block has left
+  // reset. The first R flit after link-up is corrupted too, and must be NAKed at once.
+  task automatic test_early_nak();
+    int delay;
+    int lag;
+    int serial;
+
+    delay = 1 + random_below(8);
+    lag = 12 + random_below(8);
+    $display("early NAK: link delay %0d, remote %0d cycles behind", delay, lag);
+    assert_reset(16);
+    u_remote.corrupt_first_init[1] = 1;
+    release_reset(delay, lag);
+    learn_windows();
+    wait_link_up();
+    u_remote.corrupt_first_init[1] = 0;
+    if (u_remote.corrupted_tx[1] != 1) begin
+      fail($sformatf("early NAK: %0d flits corrupted on channel 1 before link-up, expected the first init",
+                     u_remote.corrupted_tx[1]));
+    end
+
+    // An answer in the cycle of the intake keeps a credit-only flit from taking number 0.
+    program_window0(1, MAP_OWN);
+    settle_remote(0);
+    u_remote.read_latency = 0;
+    all_ready(100);
+    u_remote.corrupt_first_r[1] = 1;
+    nak_probe[1] = 1;
+    serial = issue(1, 0, 5, window0_address(0, fast_offset(700, 0)), 0);
+    drain(2000, "early NAK");
+    if (u_remote.corrupted_r_cycle[1] < 0 || nak_probe_cycle[1] < 0) begin
+      fail("early NAK: no corrupted R flit reached phy_rx1");
+    end else if (u_remote.corrupted_r_seq[1] != 6'd0) begin
+      fail($sformatf("early NAK: the corrupted R flit has seq %0d, expected 0", u_remote.corrupted_r_seq[1]));
+    end
+    if (nak_flits_before_probe[1] != 0) begin
+      fail($sformatf("early NAK: %0d flits with nak 1 left on channel 1 before the corrupted R flit",
+                     nak_flits_before_probe[1]));
+    end
+    if (nak_probe_latency[1] < 0 || nak_probe_latency[1] > 16) begin
+      fail($sformatf("early NAK: no NAK within 16 cycles of the corrupted R flit (first after %0d cycles)",
+                     nak_probe_latency[1]));
+    end else begin
+      $display("early NAK: NAK %0d cycles after the corrupted R flit", nak_probe_latency[1]);
+    end
+    if (u_remote.timeout_replays[1] != 0) begin
+      fail("early NAK: the remote recovered by its replay timeout");
+    end
+    check_remote_drained("early NAK");
+  endtask
+
+  // ID BUCKET AT ITS LIMIT
+  // 2048 writes of one ID to channel c with every B held at the remote, then one more to c + 1.
+  task automatic test_bucket();
+    int     port;
+    int     channel;
+    int     next_channel;
+    int     serials [$];
+    int     extra;
+    int     held;
+    int     last_count;
+    longint quiet_since;
+    longint limit;
+    longint last_b;
+
+    port = random_below(PORTS);
+    channel = random_below(CHANNELS);
+    next_channel = (channel + 1) % CHANNELS;
+    start_links(3);
+    program_window0(port, MAP_SPREAD);
+    settle_remote(0);
+    u_remote.response_limit = 4096;
+    u_remote.hold_responses[channel] = 1;
+    all_ready(100);
+    for (int i = 0; i < 2048; i++) begin
+      serials.push_back(issue(port, 1, 8'h5A, window0_address(channel, fast_offset(800 + i / 128, 32 * (i % 128))), 0));
+    end
+
+    // wait until the remote takes no more writes
+    last_count = -1;
+    quiet_since = cycle;
+    limit = cycle + 12000;
+    while (cycle - quiet_since < 300 && cycle < limit) begin
+      @(posedge clk);
+      if (u_remote.aws_seen[channel] != last_count) begin
+        last_count = u_remote.aws_seen[channel];
+        quiet_since = cycle;
+      end
+    end
+    held = u_remote.b_jobs[channel].size();
+    $display("bucket: port %0d, %0d writes with AWID 0x5A on channel %0d, every B held", port, held, channel);
+    if (held < 2047) begin
+      fail($sformatf("bucket: only %0d writes reached channel %0d, so the count never reached its limit", held,
+                     channel));
+    end
+
+    aw_watch_channel = next_channel;
+    aw_watch_port = port;
+    aw_watch_cycle = -1;
+    extra = issue(port, 1, 8'h5A, window0_address(next_channel, fast_offset(900, 0)), 0);
+    repeat (300) @(posedge clk);
+    if (aw_watch_cycle >= 0) begin
+      fail($sformatf("bucket: AW with AWID 0x5A left on channel %0d at cycle %0d with %0d writes of its ID outstanding on channel %0d",
+                     next_channel, aw_watch_cycle, held, channel));
+    end
+    foreach (serials[i]) begin
+      if (transactions[serials[i]].done) begin
+        fail($sformatf("bucket: a B with id 0x5A reached port %0d while channel %0d held every B", port, channel));
+        break;
+      end
+    end
+
+    u_remote.hold_responses[channel] = 0;
+    drain(8000, "bucket");
+    last_b = transactions[serials[$]].done_cycle;
+    if (aw_watch_cycle <= last_b) begin
+      fail($sformatf("bucket: AW on channel %0d at cycle %0d, the 2048th B reached the port at cycle %0d", next_channel,
+                     aw_watch_cycle, last_b));
+    end
+    if (u_remote.b_sent_cycle[next_channel] <= last_b) begin
+      fail($sformatf("bucket: the B from channel %0d left the remote at cycle %0d, before the 2048th B reached the port",
+                     next_channel, u_remote.b_sent_cycle[next_channel]));
+    end
+    check_remote_drained("bucket");
+    check_clean_link("bucket");
+  endtask
+
+  // SINGLE-BEAT READS
+  // The tracker's single-port macro limits a sustained stream of single-beat reads to half rate
+  // once the flop tags are in use (D2DA specification, Tracker), so 0.5 a cycle is the bar here.
+  task automatic single_read_stream(input int port, input int count);
+    int serial;
+    for (int i = 0; i < count; i++) begin
+      serial = issue(port, 0, i % 64, window0_address(0, fast_offset(i / 128, 32 * (i % 128))), 0);
+    end
+  endtask
+
+  task automatic test_single_reads();
+    int  port;
+    real rate;
+    real total;
+
+    // one port to its own channel
+    port = random_below(PORTS);
+    start_links(2);
+    for (int p = 0; p < PORTS; p++) begin
+      program_window0(p, MAP_OWN);
+    end
+    settle_remote(0);
+    u_remote.read_latency = 0;
+    u_remote.intake_rate = 2;
+    u_remote.response_limit = 512;
+    all_ready(100);
+    single_read_stream(port, 6000);
+    repeat (1500) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      port_r_beats[p] = 0;
+    end
+    start_measure();
+    repeat (3000) @(posedge clk);
+    measuring = 0;
+    rate = real'(port_r_beats[port]) / real'(measure_cycles);
+    $display("single-beat reads: port %0d, %0d R beats in %0d cycles", port, port_r_beats[port], measure_cycles);
+    $display("FIGURE single_read_beats_per_cycle %.4f", rate);
+    if (rate < 0.5) begin
+      fail($sformatf("single-beat reads: %.4f R beats a cycle on port %0d, below half rate", rate, port));
+    end
+    drain(12000, "single-beat reads on one port");
+
+    // every port to its own channel
+    for (int p = 0; p < PORTS; p++) begin
+      single_read_stream(p, 6000);
+    end
+    repeat (1500) @(posedge clk);
+    start_measure();
+    repeat (3000) @(posedge clk);
+    measuring = 0;
+    total = real'(rx_payload) / real'(measure_cycles);
+    $display("FIGURE single_read_rx_flits_per_cycle %.4f", total);
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate = real'(rx_by_channel[c]) / real'(measure_cycles);
+      $display("single-beat reads: channel %0d, %.4f R flits a cycle", c, rate);
+      if (rate < 0.5) begin
+        fail($sformatf("single-beat reads: %.4f R flits a cycle on channel %0d, below half rate", rate, c));
+      end
+    end
+    drain(12000, "single-beat reads on every port");
+    u_remote.intake_rate = 1;
+    check_remote_drained("single-beat reads");
+    check_clean_link("single-beat reads");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -3133,6 +3824,36 @@ module d2da_tb;
       "backlog": begin
         watchdog_limit = 40000;
         test_backlog();
+      end
+      "reserved": begin
+        watchdog_limit = 30000;
+        all_window_counts = 1;
+        test_reserved();
+      end
+      "ahb_reset": begin
+        watchdog_limit = 30000;
+        all_window_counts = 1;
+        test_ahb_reset();
+      end
+      "remap": begin
+        watchdog_limit = 30000;
+        all_window_counts = 1;
+        test_remap();
+      end
+      "early_nak": begin
+        watchdog_limit = 10000;
+        all_window_counts = 1;
+        test_early_nak();
+      end
+      "bucket": begin
+        watchdog_limit = 30000;
+        all_window_counts = 1;
+        test_bucket();
+      end
+      "single_reads": begin
+        watchdog_limit = 60000;
+        all_window_counts = 1;
+        test_single_reads();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
