@@ -57,13 +57,7 @@
       "+test=reset",
       "+test=start",
       "+test=windows",
-      "+test=backlog +order",
-      "+test=reserved",
-      "+test=ahb_reset",
-      "+test=remap",
-      "+test=early_nak",
-      "+test=bucket",
-      "+test=single_reads"
+      "+test=backlog +order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,8 +3,7 @@ BENCH_BUILD := $(BUILD)/bench
 BENCH_RTL := rtl/d2da_pkg.sv $(filter-out rtl/d2da_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
 BENCH_TB := tb/d2da_ref_pkg.sv tb/d2da_remote.sv tb/d2da_tb.sv
 BENCH_RUNS := test=workload test=latency test=replay test=random,seed=1 test=random,seed=2 \
-              test=order test=map test=credit test=reset test=start test=windows test=backlog,order \
-              test=reserved test=ahb_reset test=remap test=early_nak test=bucket test=single_reads
+              test=order test=map test=credit test=reset test=start test=windows test=backlog,order
 BENCH_PERIOD_NS := 0.889
 BENCH_JOBS ?= 8
 

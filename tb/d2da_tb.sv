@@ -3798,60 +3798,41 @@ module d2da_tb #(
         test_random();
       end
       "order": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 60000;
         test_order();
+        all_window_counts = 1;
+        test_bucket();
       end
       "map": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 60000;
         test_map();
+        all_window_counts = 1;
+        test_remap();
       end
       "credit": begin
         watchdog_limit = 30000;
         test_credit();
       end
       "reset": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 70000;
         test_reset();
+        all_window_counts = 1;
+        test_ahb_reset();
       end
       "start": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 70000;
         test_start();
+        all_window_counts = 1;
+        test_early_nak();
+        test_reserved();
       end
       "windows": begin
         watchdog_limit = 30000;
         test_windows();
       end
       "backlog": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 100000;
         test_backlog();
-      end
-      "reserved": begin
-        watchdog_limit = 30000;
-        all_window_counts = 1;
-        test_reserved();
-      end
-      "ahb_reset": begin
-        watchdog_limit = 30000;
-        all_window_counts = 1;
-        test_ahb_reset();
-      end
-      "remap": begin
-        watchdog_limit = 30000;
-        all_window_counts = 1;
-        test_remap();
-      end
-      "early_nak": begin
-        watchdog_limit = 10000;
-        all_window_counts = 1;
-        test_early_nak();
-      end
-      "bucket": begin
-        watchdog_limit = 30000;
-        all_window_counts = 1;
-        test_bucket();
-      end
-      "single_reads": begin
-        watchdog_limit = 60000;
         all_window_counts = 1;
         test_single_reads();
       end
