@@ -12,7 +12,8 @@ Views
 committed. The figures in these notes come from run whole-8, which built them on the layout that
 sign-off passed, and release run rel-1 (release 1.0, commit f3db8d9) rebuilt the same views with the
 same figures: its final DEF, netlist, timing models, abstract, SDC and pin list are byte for byte those
-of whole-8, and its GDS differs only in header dates.
+of whole-8, and its GDS differs only in header dates. The repairs made after release 1.0 change the RTL,
+and their layout is not yet signed off, so the views handed off remain release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,15 @@ SRAM macros. At SS on extracted wires the flops see 271.5 to 330.6 ps of inserti
 291.2 ps) and the macros 258.0 to 285.3 ps, so insertion is at most 330.6 ps and skew 72.6 ps
 (``make clock-report`` in run whole-8). The top should balance its neighbours' port registers to
 about the mean.
+
+Throughput
+----------
+
+Each channel carries one payload flit a cycle in each direction, four a cycle each way, for two-beat and
+longer bursts (4.0000 each way in bench run ``workload``). Sustained single-beat reads miss that
+requirement, because the tracker macro is single-port. Once the 32 flop tags are in use, one port's stream
+of single-beat reads to one channel returns 0.7340 R beats a cycle, and four such streams, one port to each
+channel, 2.9307 flits a cycle (bench run ``single_reads``).
 
 Reset and link bring-up
 -----------------------

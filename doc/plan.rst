@@ -486,7 +486,8 @@ macro is read takes a flop tag, so an AR never waits for the macro.
 
 A known limit follows from the single-port macro: sustained single-beat reads at full rate need one read and
 one write of the tracker in every cycle. The flop tags absorb the collisions for a while, but once they are all
-in use such a stream runs at half rate. Two-beat and longer bursts run at full rate.
+in use such a stream runs below full rate but no lower than half rate (D2DA integration notes, Throughput).
+Two-beat and longer bursts run at full rate.
 
 Receive side
 ~~~~~~~~~~~~

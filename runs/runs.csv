@@ -66,3 +66,7 @@ gr-probe-1,2026-12-23,c88d1d5,global route,,,,1,,,probe: all signal wires of who
 ff-order-1,2026-12-23,f3db8d9,final,,,9.5,,,,probe: final timing at FF alone with the SPEF read before the constraints; port budgets on u_rsp_xbar.r_skid[0][144] (162.4 ps early arrival); worst hold 9.5 ps against sign-off's 8.5; flow order kept; hold-margin.rst
 rel-1,2026-12-23,f3db8d9,sign-off,0.0,0.0,8.5,1,0,30136,make release (make signoff with --release) on a clean checkout with the locked limits compared; SIGNOFF PASS with 30 passed under the release bars; mutants 27 of 30 by the design's own bench; all other figures equal to whole-8's; final DEF and GDS as whole-8's; own checks and hand-off steps passed; make exit 0; 3 h 19 min of sign-off; release.rst
 ci-10,2026-12-23,272a14a,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 521 s (8 min 41 s); no other job beside it but a short GDS comparison on one core
+trial-faults-1,2026-12-23,e6830e8,final,0.0,0.0,5.2,1,0,44253,trial: this round's RTL (five faults repaired) laid out from a copy of the working tree with the flow unchanged; 142575 synth cells; -48.3 ps at global route; final +43.5 ps SS and +5.2 ps FF hold in the flow; 137 ECO swaps; first global route 1 edge 1 track over; port-faults.rst
+ci-11,2026-12-23,e5d3a15,ci,,,,,,,.ci/run from a clean checkout: failed in 10 min 3 s on design (18 bench runs where 12 are allowed) and on the floorplan check's starting utilization (53.77% against 53 +- 0.5 on the present netlist); port-faults.rst
+rel-2,2026-12-23,b296460,sign-off,,,,1,0,,make signoff with --release --record on a clean checkout: same synth netlist and DEFs as trial-faults-1; own checks and hand-off steps passed; the sign-off command refused (records are written only without the release bars); port-faults.rst
+ci-12,2026-12-23,b296460,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 10 min 8 s beside the rel-2 layout; bench 12 runs; mutants 27 of 30 own bench; coverage 99.2% lines

@@ -15,6 +15,59 @@ north edge, PHY pins on the south edge in channel order, AXI ports on the north 
 
 ## Status
 
+The present commit carries this round's repairs, which are laid out but not yet signed off (next
+section). Release 1.0, below, is the last signed-off build.
+
+### Repairs after release 1.0, not yet signed off
+
+Commit e6830e8 repairs five faults at the ports, each with a bench test that fails on the release 1.0
+RTL and passes on the repaired one (runs/port-faults.rst):
+
+- flits of a reserved kind no longer give their `ack` and `nak` to the transmitter;
+- an AHB-Lite transfer sampled in the last four edges of reset is held with wait states and carried
+  out at the fifth edge, where it was lost;
+- a request held between the window compare and the table lookup no longer mixes the mapping before
+  and after a window write or table command;
+- a bad CRC before link-up is dropped without a NAK, and the first bad CRC after link-up is NAKed;
+- an ID bucket whose count is at its maximum holds its next request, so the count no longer wraps.
+
+The bench now holds these tests in its 12 runs, the documents were corrected (reset edges, link start,
+answers after a fatal error, reaction times, the remap edge, the power grid as built), and sustained
+single-beat reads are listed as a miss of the throughput requirement. The repaired RTL was laid out
+with the flow unchanged: `make signoff` on a clean checkout of b296460 (run rel-2) built the same
+synthesized netlist and routed and final DEFs as trial trial-faults-1, and its own checks and hand-off
+steps passed, but the sign-off command stopped at once, because it records new figures only in a run
+without the release bars. The record is not yet renewed, and no whole or release sign-off of this
+layout has run. The figures below come from the named runs on that build.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| bench, 12 runs on the RTL | every run passes | pass; 4.0000 flits a cycle each way, latency 8 on all 16 pairs, replay 6 | sign-off `bench` in CI, run ci-12 |
+| RX payload flits per cycle, four channels, sustained single-beat reads | 4.0 or more | 2.9307, a miss (one port to one channel: 0.7340 R beats a cycle) | bench run `backlog,order`, run ci-12 |
+| request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-2 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 by the design's own bench (survivor 31 the only one left by the extra bench) and 20 of 20 | sign-off `mutants` in CI, run ci-12 |
+| line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage` in CI, run ci-12 |
+| cells in the synthesized netlist | 144,000 or fewer | 142,575 (42,011 flops) by the synthesis count; sign-off `size` passed | synthesis and sign-off `size`, run rec-1 |
+| setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +43.3 ps at SS, hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF | sign-off `slack`, run rec-1 |
+| clock insertion delay and skew, SS | 350 ps and 80 ps or less | 334.6 ps and 78.8 ps | `make clock-report`, run rel-2 |
+| SLVT share of cells | 32% or less | 7.2% of 206,997 cells (134 RVT) | `make vt-share`, run rel-2 |
+| hand-off views read alone | a plain timer reads them | setup +43.5 ps, hold +22.4 ps at SS, func | `make handoff`, run rel-2 |
+| replay read from the farthest replay macro | met at SS | +189.6 ps | `make handoff-report`, run rel-2 |
+| equivalence to the RTL | proved | placed netlist (CI, run ci-12) and final netlist (run rel-2) proved | `make equiv` |
+| scan chains and test-mode exit | 16 chains, every flop; nothing left written | 16 chains of 2,625 or 2,626 flops, no mismatch; 32 window controls and 512 entries read clear, 0 of 26 control outputs unknown | `make scan-shift`, run rel-2 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-2 |
+| floorplan and pins | the outline's targets | 561 checks passed; the present netlist starts at 53.77% on the frozen core | `make check-floorplan` in CI, run ci-12 |
+| global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1 and rel-2 (same routing) |
+| router DRC | none | 0 violations in the flow's check; the ECO stage's 137 threshold swaps keep each footprint | flow, run rel-2 |
+| time of `make ci` | aim of 20 minutes | 10 min 8 s from a clean checkout, beside a layout run | run ci-12 |
+
+
+Open for this round: the whole `make signoff` (with `--record`, since the wire length rose 3.4% and
+the cell count 8% above the recorded figures) and the release run. Until then release 1.0 is the
+signed-off build, and its hand-off views (doc/integration.rst) are release 1.0's.
+
+### Release 1.0 sign-off
+
 Release 1.0 is commit f3db8d9. Run rel-1, `make release` (the full `make signoff` with the sign-off
 command's release bars) on a clean checkout of that commit with the locked limits compared, rebuilt the
 block and ended with `SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults`;
@@ -38,7 +91,9 @@ review or a failing test. The synthesized netlist, with every flop counted at th
 has 25,224.6 um2 of cells and 21,969.2 um2 of macros (24 SRAMs). At 53% utilization and a 2:1 aspect this
 gives a die of 428.76 x 214.38 um (die_area 91,917.6 um2) and a core of 424.44 x 210.06 um, at 52.93%
 utilization with scan flops. The floorplan (doc/plan.rst, Floorplan) is built on that outline, which the
-layout flow now holds fixed.
+layout flow now holds fixed. This round's repairs changed the RTL after the freeze, for failing tests:
+their netlist has 25,967.8 um2 of cells with scan flops and starts at 53.77% on the frozen core.
+`make check-floorplan` judges the 53% target on the freeze netlist's areas and reports the present start.
 
 ## Release 1.0
 
@@ -66,6 +121,7 @@ rebuilt the same files and read the same figure.
 |---|---|---|---|
 | TX payload flits per cycle, four channels | 4.0 or more | 4.0000 | bench run `workload` |
 | RX payload flits per cycle, four channels | 4.0 or more | 4.0000 | bench run `workload` |
+| RX payload flits per cycle, four channels, sustained single-beat reads | 4.0 or more | 2.9307, a miss (one port to one channel: 0.7340 R beats a cycle) | bench run `backlog,order` of the present bench on the release 1.0 RTL (runs/port-faults.rst) |
 | request latency, every port-to-channel pair | 10 cycles or less, all equal | 8 on each of the 16 pairs, RTL and final netlist | bench run `latency` (sign-off `bench`) and `make bench-netlist`, run rel-1 |
 | replay latency, NAK to first replayed flit | 10 cycles or less | 6 on each channel, RTL and final netlist | bench run `replay` and `make bench-netlist`, run rel-1; link model |
 | replay read from the farthest replay macro (channel 3 header) to its PHY register | met at SS | +165.6 ps setup slack at SS | `make handoff-report`, run rel-1 |
