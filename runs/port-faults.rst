@@ -126,3 +126,35 @@ judges the freeze netlist's areas (52.93%) and reports the present start (53.77%
 the freeze cell area raised by 1,000 um2. Everything else in ci-11 passed, the early sign-off run and
 the mutants (90% of all modules by the design's own bench alone, with survivor 31 the only one named
 once the extra bench counts) among them.
+
+Run rel-2 and the record run rec-1
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` on a clean checkout of b296460 found the layout of
+trial-faults-1 (the synthesized netlist and routed and final DEFs are byte for byte the same), and its
+own checks and hand-off steps passed: the final netlist is proved equal to the RTL, the 16 scan chains
+shift with no mismatch, the test-mode exit leaves nothing written, no control output is unknown after
+reset, and the final netlist keeps latency 8 and replay 6. The sign-off command then stopped:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The figures had moved beyond the record's 2% (cells 8%, wire length 3.4%), so the checks that give
+them ran alone with ``--record`` on the same build (run rec-1):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  slack        36 of 36 items passed, 1366 s
+   PASS  power        3 of 3 items passed, 1437 s
+   PASS  routing      6 of 6 items passed, 2706 s
+   N/A   record       9 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=1.4255e+05 die_area_um2=91918 core_area_um2=89158 cell_area_um2=30999
+   wire_length_um=2.0312e+06 power_mw=263.12 period_ns=0.889 setup_slack_ns=0.043287 hold_slack_ns=0.008377
+
+Sign-off slack of the new layout in function mode: setup +43.3 ps at SS, +148.7 ps at TT and
++200.6 ps at FF; hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF (the slack check's reports).
+Clock insertion is 334.6 ps and skew 78.8 ps at SS against limits of 350 and 80 ps, so skew has
+1.2 ps left.

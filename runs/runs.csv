@@ -70,3 +70,4 @@ trial-faults-1,2026-12-23,e6830e8,final,0.0,0.0,5.2,1,0,44253,trial: this round'
 ci-11,2026-12-23,e5d3a15,ci,,,,,,,.ci/run from a clean checkout: failed in 10 min 3 s on design (18 bench runs where 12 are allowed) and on the floorplan check's starting utilization (53.77% against 53 +- 0.5 on the present netlist); port-faults.rst
 rel-2,2026-12-23,b296460,sign-off,,,,1,0,,make signoff with --release --record on a clean checkout: same synth netlist and DEFs as trial-faults-1; own checks and hand-off steps passed; the sign-off command refused (records are written only without the release bars); port-faults.rst
 ci-12,2026-12-23,b296460,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 10 min 8 s beside the rel-2 layout; bench 12 runs; mutants 27 of 30 own bench; coverage 99.2% lines
+rec-1,2026-12-23,b296460,sign-off,0.0,0.0,8.4,,0,30999,signoff --only size,placement,slack,power,routing --record on the rel-2 build: all passed; setup +43.3 ps SS, hold +22.4 SS and +8.4 FF; 142551 cells; 263.1 mW; wire 2.031e6 um; record renewed; port-faults.rst

@@ -47,7 +47,7 @@ layout has run. The figures below come from the named runs on that build.
 | request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-2 |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 by the design's own bench (survivor 31 the only one left by the extra bench) and 20 of 20 | sign-off `mutants` in CI, run ci-12 |
 | line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage` in CI, run ci-12 |
-| cells in the synthesized netlist | 144,000 or fewer | 142,575 (42,011 flops) by the synthesis count; sign-off `size` passed | synthesis and sign-off `size`, run rec-1 |
+| cells in the synthesized netlist | 144,000 or fewer | 142,551 | sign-off `size`, run rec-1 |
 | setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +43.3 ps at SS, hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF | sign-off `slack`, run rec-1 |
 | clock insertion delay and skew, SS | 350 ps and 80 ps or less | 334.6 ps and 78.8 ps | `make clock-report`, run rel-2 |
 | SLVT share of cells | 32% or less | 7.2% of 206,997 cells (134 RVT) | `make vt-share`, run rel-2 |
@@ -58,7 +58,8 @@ layout has run. The figures below come from the named runs on that build.
 | control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-2 |
 | floorplan and pins | the outline's targets | 561 checks passed; the present netlist starts at 53.77% on the frozen core | `make check-floorplan` in CI, run ci-12 |
 | global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1 and rel-2 (same routing) |
-| router DRC | none | 0 violations in the flow's check; the ECO stage's 137 threshold swaps keep each footprint | flow, run rel-2 |
+| router DRC, opens and shorts | none | 6 of 6 items passed, 2.031e6 um of signal wire; the ECO stage's 137 threshold swaps keep each footprint | sign-off `routing`, run rec-1 |
+| power at TT on the workload | reported | 263.1 mW | sign-off `power`, run rec-1 |
 | time of `make ci` | aim of 20 minutes | 10 min 8 s from a clean checkout, beside a layout run | run ci-12 |
 
 
