@@ -562,6 +562,8 @@ distributed through two register stages to each group of units. At the pins, wit
 - After ``rst_n`` falls, ``awready``, ``wready`` and ``arready`` are low after edge 4, so edge 5 samples them
   low. ``phy_tx<c>_valid``, ``rvalid`` and ``bvalid`` are low after edge 5, so edge 6 samples them low.
 - After ``rst_n`` rises, the first init flit is driven on ``phy_tx<c>_data`` after edge 5, so edge 6 samples it.
+  The AHB-Lite port carries out a transfer whose address phase is sampled at edge 5 or later as usual, and
+  holds one sampled earlier with wait states until then (D2DA interface, Registers).
 
 Reset clears every counter, pointer, valid bit, lock table, window enable and table valid bit. Credits return
 to 128 and sequence numbers to 0. Datapath registers are not reset and are qualified by valid bits. The block
