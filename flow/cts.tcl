@@ -156,6 +156,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# PORT NETS
+# Timing repair can rebuild a cone through an input buffer and hang a gate straight on the port.
+# From here on an input port that meets one buffer keeps it. The clock and scan_en, whose nets
+# fan out further, are left to the tree and to repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+
 # REPAIR
 hold_clock_tree 1
 estimate_parasitics -placement
