@@ -158,3 +158,50 @@ Sign-off slack of the new layout in function mode: setup +43.3 ps at SS, +148.7 
 +200.6 ps at FF; hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF (the slack check's reports).
 Clock insertion is 334.6 ps and skew 78.8 ps at SS against limits of 350 and 80 ps, so skew has
 1.2 ps left.
+
+Checks beside the record, runs rest-2 to rest-4
+-----------------------------------------------
+
+The other checks of the sign-off command ran on the rel-2 build with ``--only``, in groups that fit in
+memory beside rec-1 (a first group with every remaining check, rest-1, was stopped when the machine fell
+to 4 GB free):
+
+.. code-block:: text
+
+   rest-2  PASS  macros 19 of 19, crossings 3 of 3, equiv 6 of 6, frozen 6 of 6, rtl 7 of 7, gatesim 24 of 24
+   rest-3  FAIL  electrical   12 of 13 items passed, 895 s
+                   fail port_buffers: 2 ports meet logic with no buffer or pad between: ahb_haddr[2], ahb_haddr[3]
+           PASS  corners      11 of 11 items passed, 902 s
+   rest-4  PASS  lvs 7 of 7, ir 2 of 2 (drc stopped unfinished when the layout changed)
+
+clocks, exceptions, constrained and sdc of rest-3 were stopped unfinished for the same reason.
+
+In the placed netlist each of the two ports met one buffer. Timing repair after the clock tree rebuilt
+the cones behind them and hung a NOR2 on ``ahb_haddr[2]`` and a NAND2 on ``ahb_haddr[3]`` beside the
+buffers, which no earlier layout had done. The clock tree stage now sets the net of every input port
+that meets one buffer dont_touch before its repairs, which holds through routing and the ECO stage.
+``scan_en``, whose net meets four buffers at placement and one after routing, and ``clk`` are left out.
+A trial from the tree stage (trial-ports-1) left no input port meeting logic, by a count of the loads
+of every input net in the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - rel-2
+     - trial-ports-1
+   * - input ports meeting logic
+     - 2
+     - 0
+   * - setup at SS, final
+     - +43.5 ps
+     - +34.3 ps
+   * - hold at SS and FF, final
+     - +22.3 ps, +5.2 ps
+     - +20.6 ps, +4.5 ps
+   * - first global route
+     - 1 edge 1 track over
+     - 1 edge 1 track over
+   * - router violations
+     - 0
+     - 0

@@ -71,3 +71,7 @@ ci-11,2026-12-23,e5d3a15,ci,,,,,,,.ci/run from a clean checkout: failed in 10 mi
 rel-2,2026-12-23,b296460,sign-off,,,,1,0,,make signoff with --release --record on a clean checkout: same synth netlist and DEFs as trial-faults-1; own checks and hand-off steps passed; the sign-off command refused (records are written only without the release bars); port-faults.rst
 ci-12,2026-12-23,b296460,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 10 min 8 s beside the rel-2 layout; bench 12 runs; mutants 27 of 30 own bench; coverage 99.2% lines
 rec-1,2026-12-23,b296460,sign-off,0.0,0.0,8.4,,0,30999,signoff --only size,placement,slack,power,routing --record on the rel-2 build: all passed; setup +43.3 ps SS, hold +22.4 SS and +8.4 FF; 142551 cells; 263.1 mW; wire 2.031e6 um; record renewed; port-faults.rst
+rest-2,2026-12-23,b296460,sign-off,,,,,,,signoff --only crossings;frozen;macros;equiv;rtl;gatesim on the rel-2 build: all passed; port-faults.rst
+rest-3,2026-12-23,b296460,sign-off,,,,,,,signoff --only clocks;electrical;corners;exceptions;constrained;sdc on the rel-2 build: electrical failed (port_buffers: ahb_haddr[2] and [3] meet logic); corners passed; the rest stopped when the layout changed; port-faults.rst
+rest-4,2026-12-23,b296460,sign-off,,,,,,,signoff --only ir;lvs;drc on the rel-2 build: lvs and ir passed; drc stopped unfinished when the layout changed; port-faults.rst
+trial-ports-1,2026-12-23,4117d3b,final,0.0,0.0,4.5,1,0,,trial from the tree stage with input port nets dont_touch: no input port meets logic; final +34.3 ps setup SS; hold +20.6 SS and +4.5 FF in the flow; port-faults.rst

@@ -9,7 +9,7 @@ An AHB-Lite port programs the windows and tables. It is one flat ASAP7 block on 
 
 ![Routed layout](doc/d2da_routed.png)
 
-Routed layout, supply straps hidden: receive and replay macros in the lower half, translation tables along the
+Routed layout of run rel-3 (the present RTL, not yet signed off), supply straps hidden: receive and replay macros in the lower half, translation tables along the
 north edge, PHY pins on the south edge in channel order, AXI ports on the north edge (picture written by
 `make layout-final` and scaled to 800 pixels).
 
@@ -33,39 +33,45 @@ RTL and passes on the repaired one (runs/port-faults.rst):
 
 The bench now holds these tests in its 12 runs, the documents were corrected (reset edges, link start,
 answers after a fatal error, reaction times, the remap edge, the power grid as built), and sustained
-single-beat reads are listed as a miss of the throughput requirement. The repaired RTL was laid out
-with the flow unchanged: `make signoff` on a clean checkout of b296460 (run rel-2) built the same
-synthesized netlist and routed and final DEFs as trial trial-faults-1, and its own checks and hand-off
-steps passed, but the sign-off command stopped at once, because it records new figures only in a run
-without the release bars. The record is not yet renewed, and no whole or release sign-off of this
-layout has run. The figures below come from the named runs on that build.
+single-beat reads are listed as a miss of the throughput requirement.
+
+The present layout is that of commit 4117d3b, whose clock tree stage also keeps the input ports'
+buffers through the later repairs (sign-off's electrical check found two ports meeting logic on the first layout
+of this RTL). Run rel-3 built it on a clean checkout and ran the own checks and hand-off steps of
+`make signoff` one by one, all passing, and run rec-2 ran on it the sign-off checks that give the
+recorded figures, with `--record`. No whole or release sign-off of this layout has run: the sign-off
+command writes the record only in a run without the release bars, and each of those runs takes over
+three hours. The figures below come from the named runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | bench, 12 runs on the RTL | every run passes | pass; 4.0000 flits a cycle each way, latency 8 on all 16 pairs, replay 6 | sign-off `bench` in CI, run ci-12 |
 | RX payload flits per cycle, four channels, sustained single-beat reads | 4.0 or more | 2.9307, a miss (one port to one channel: 0.7340 R beats a cycle) | bench run `backlog,order`, run ci-12 |
-| request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-2 |
+| request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-3 |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 by the design's own bench (survivor 31 the only one left by the extra bench) and 20 of 20 | sign-off `mutants` in CI, run ci-12 |
 | line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage` in CI, run ci-12 |
 | cells in the synthesized netlist | 144,000 or fewer | 142,551 | sign-off `size`, run rec-1 |
 | setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +43.3 ps at SS, hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF | sign-off `slack`, run rec-1 |
-| clock insertion delay and skew, SS | 350 ps and 80 ps or less | 334.6 ps and 78.8 ps | `make clock-report`, run rel-2 |
-| SLVT share of cells | 32% or less | 7.2% of 206,997 cells (134 RVT) | `make vt-share`, run rel-2 |
-| hand-off views read alone | a plain timer reads them | setup +43.5 ps, hold +22.4 ps at SS, func | `make handoff`, run rel-2 |
-| replay read from the farthest replay macro | met at SS | +189.6 ps | `make handoff-report`, run rel-2 |
-| equivalence to the RTL | proved | placed netlist (CI, run ci-12) and final netlist (run rel-2) proved | `make equiv` |
-| scan chains and test-mode exit | 16 chains, every flop; nothing left written | 16 chains of 2,625 or 2,626 flops, no mismatch; 32 window controls and 512 entries read clear, 0 of 26 control outputs unknown | `make scan-shift`, run rel-2 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-2 |
+| clock insertion delay and skew, SS | 350 ps and 80 ps or less | 332.7 ps and 78.7 ps | `make clock-report`, run rel-3 |
+| SLVT share of cells | 32% or less | 6.1% of 207,749 cells (88 RVT) | `make vt-share`, run rel-3 |
+| hand-off views read alone | a plain timer reads them | setup +38.7 ps, hold +20.6 ps at SS, func | `make handoff`, run rel-3 |
+| replay read from the farthest replay macro | met at SS | +123.8 ps | `make handoff-report`, run rel-3 |
+| equivalence to the RTL | proved | placed netlist (CI, run ci-12) and final netlist (run rel-3) proved | `make equiv` |
+| scan chains and test-mode exit | 16 chains, every flop; nothing left written | 16 chains of 2,625 or 2,626 flops, no mismatch; 32 window controls and 512 entries read clear, 0 of 26 control outputs unknown | `make scan-shift`, run rel-3 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-3 |
 | floorplan and pins | the outline's targets | 561 checks passed; the present netlist starts at 53.77% on the frozen core | `make check-floorplan` in CI, run ci-12 |
-| global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1 and rel-2 (same routing) |
+| global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1, rel-2 and rel-3 |
 | router DRC, opens and shorts | none | 6 of 6 items passed, 2.031e6 um of signal wire; the ECO stage's 137 threshold swaps keep each footprint | sign-off `routing`, run rec-1 |
 | power at TT on the workload | reported | 263.1 mW | sign-off `power`, run rec-1 |
 | time of `make ci` | aim of 20 minutes | 10 min 8 s from a clean checkout, beside a layout run | run ci-12 |
 
 
-Open for this round: the whole `make signoff` (with `--record`, since the wire length rose 3.4% and
-the cell count 8% above the recorded figures) and the release run. Until then release 1.0 is the
-signed-off build, and its hand-off views (doc/integration.rst) are release 1.0's.
+Open for this round: the whole `make signoff` and `make release` on this layout. The sign-off checks
+not in rec-2 ran only on the first layout of this RTL (runs rest-2 to rest-4, runs/port-faults.rst):
+crossings, equiv, frozen, gatesim, lvs, ir, macros, rtl and corners passed there, electrical failed on
+the two ports now repaired, and drc, clocks, exceptions, constrained and sdc were stopped unfinished.
+Until then release 1.0 is the signed-off build, and its hand-off views (doc/integration.rst) are
+release 1.0's.
 
 ### Release 1.0 sign-off
 
@@ -209,8 +215,7 @@ It runs the sign-off command's function checks (lock, design, bench, coverage an
 layout flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist to the
 RTL, the scan shift (with the test-mode exit) and four-state reset simulations, and the early sign-off run on
 the placed design. The parts run side by side on pinned CPU sets of a 15-core machine, and a clean checkout
-took 8 minutes 42 seconds (run ci-9; two jobs of two threads each ran beside it), most of it in the mutants
-check.
+took 10 minutes 8 seconds beside a layout run (run ci-12), most of it in the mutants check.
 
 `make signoff` rebuilds the block from a clean checkout: synthesis, the layout flow to the routed database and
 its ECO stage, and the GDS. It then runs the hand-off steps and reports (`make handoff`,
