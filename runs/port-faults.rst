@@ -205,3 +205,36 @@ of every input net in the final netlist:
    * - router violations
      - 0
      - 0
+
+Run rel-3 and the record run rec-2
+----------------------------------
+
+The rel-2 checkout was brought to 4117d3b with ``git pull`` and ``make final gds`` rebuilt the layout
+from the tree stage; its final DEF is byte for byte that of trial-ports-1. The own checks and hand-off
+steps of ``make signoff`` then ran one by one and passed (run rel-3): the final netlist is proved equal
+to the RTL, 16 chains of 2,625 or 2,626 flops shift with no mismatch, the test-mode exit leaves every
+window control and table entry clear with no control output unknown, no control output is unknown
+after reset, the final netlist keeps latency 8 and replay 6, the hand-off views read +38.7 ps setup and
++20.6 ps hold at SS in a plain timer, the replay read from the farthest replay macro has +123.8 ps, clock
+insertion is 332.7 ps and skew 78.7 ps, and 6.1% of the cells are SLVT.
+
+The checks that give the recorded figures, and electrical, ran on it with ``--record`` (run rec-2):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  electrical   13 of 13 items passed, 800 s
+   PASS  slack        36 of 36 items passed, 803 s
+   PASS  power        3 of 3 items passed, 1341 s
+   PASS  routing      6 of 6 items passed, 2160 s
+   N/A   record       9 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=1.4255e+05 die_area_um2=91918 core_area_um2=89158 cell_area_um2=31014
+   wire_length_um=2.029e+06 power_mw=262.95 period_ns=0.889 setup_slack_ns=0.038696 hold_slack_ns=0.007931
+
+Sign-off slack in function mode: setup +38.7 ps at SS, +138.6 ps at TT and +190.5 ps at FF; hold
++20.8 ps at SS, +13.7 ps at TT and +7.9 ps at FF.
+
+Not run on this layout: drc, lvs, ir, clocks, corners, crossings, equiv, rtl, gatesim, macros, frozen,
+grid, structure, exceptions, constrained, sdc and the release bars. They belong to the whole and release
+runs, which take over three hours each.

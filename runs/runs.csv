@@ -75,3 +75,5 @@ rest-2,2026-12-23,b296460,sign-off,,,,,,,signoff --only crossings;frozen;macros;
 rest-3,2026-12-23,b296460,sign-off,,,,,,,signoff --only clocks;electrical;corners;exceptions;constrained;sdc on the rel-2 build: electrical failed (port_buffers: ahb_haddr[2] and [3] meet logic); corners passed; the rest stopped when the layout changed; port-faults.rst
 rest-4,2026-12-23,b296460,sign-off,,,,,,,signoff --only ir;lvs;drc on the rel-2 build: lvs and ir passed; drc stopped unfinished when the layout changed; port-faults.rst
 trial-ports-1,2026-12-23,4117d3b,final,0.0,0.0,4.5,1,0,,trial from the tree stage with input port nets dont_touch: no input port meets logic; final +34.3 ps setup SS; hold +20.6 SS and +4.5 FF in the flow; port-faults.rst
+rel-3,2026-12-23,4117d3b,final,0.0,0.0,4.5,1,0,,the rel-2 checkout pulled to 4117d3b: layout rebuilt from the tree stage (final DEF as trial-ports-1); own checks and hand-off steps of make signoff run one by one: all passed; hand-off timing +38.7 setup and +20.6 hold at SS; insertion 332.7 ps; skew 78.7 ps; SLVT 6.1%; port-faults.rst
+rec-2,2026-12-23,4117d3b,sign-off,0.0,0.0,7.9,,0,31015,signoff --only size;placement;slack;power;routing;electrical --record on the rel-3 build: all passed; setup +38.7 ps SS; hold +20.8 SS and +7.9 FF; 142551 cells; 263.0 mW; wire 2.029e6 um; record renewed; port-faults.rst

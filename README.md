@@ -50,8 +50,9 @@ three hours. The figures below come from the named runs.
 | request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-3 |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 by the design's own bench (survivor 31 the only one left by the extra bench) and 20 of 20 | sign-off `mutants` in CI, run ci-12 |
 | line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage` in CI, run ci-12 |
-| cells in the synthesized netlist | 144,000 or fewer | 142,551 | sign-off `size`, run rec-1 |
-| setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +43.3 ps at SS, hold +22.4 ps at SS, +17.2 ps at TT and +8.4 ps at FF | sign-off `slack`, run rec-1 |
+| cells in the synthesized netlist | 144,000 or fewer | 142,551 | sign-off `size`, run rec-2 |
+| setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +38.7 ps at SS, hold +20.8 ps at SS, +13.7 ps at TT and +7.9 ps at FF | sign-off `slack`, run rec-2 |
+| slew, capacitance, fanout and port buffers | no violation | 13 of 13 items passed | sign-off `electrical`, run rec-2 |
 | clock insertion delay and skew, SS | 350 ps and 80 ps or less | 332.7 ps and 78.7 ps | `make clock-report`, run rel-3 |
 | SLVT share of cells | 32% or less | 6.1% of 207,749 cells (88 RVT) | `make vt-share`, run rel-3 |
 | hand-off views read alone | a plain timer reads them | setup +38.7 ps, hold +20.6 ps at SS, func | `make handoff`, run rel-3 |
@@ -61,8 +62,8 @@ three hours. The figures below come from the named runs.
 | control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-3 |
 | floorplan and pins | the outline's targets | 561 checks passed; the present netlist starts at 53.77% on the frozen core | `make check-floorplan` in CI, run ci-12 |
 | global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1, rel-2 and rel-3 |
-| router DRC, opens and shorts | none | 6 of 6 items passed, 2.031e6 um of signal wire; the ECO stage's 137 threshold swaps keep each footprint | sign-off `routing`, run rec-1 |
-| power at TT on the workload | reported | 263.1 mW | sign-off `power`, run rec-1 |
+| router DRC, opens and shorts | none | 6 of 6 items passed, 2.029e6 um of signal wire | sign-off `routing`, run rec-2 |
+| power at TT on the workload | reported | 263.0 mW | sign-off `power`, run rec-2 |
 | time of `make ci` | aim of 20 minutes | 10 min 8 s from a clean checkout, beside a layout run | run ci-12 |
 
 
