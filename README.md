@@ -179,6 +179,9 @@ flat timing per interface, the farthest replay macro and receive bank and the re
 
 ### Open items
 
+- Throughput: sustained single-beat reads reach 2.9307 flits a cycle on four channels (0.7340 R beats
+  a cycle on one port) against the requirement of four, because the tracker macro is single-port
+  (doc/integration.rst, Throughput). It is listed, not repaired.
 - Global route: the first global route ends with one gcell edge two tracks over the adjusted capacity,
   with free tracks, listed in `signoff/pending`; detailed routing ends with no violation. A fresh global
   route of the repaired placement ends one edge one track over elsewhere (probe gr-probe-1). Four
