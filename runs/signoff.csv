@@ -3,6 +3,8 @@ d2da,bench_replay_latency_cycles,6
 d2da,bench_request_latency_max_cycles,8
 d2da,bench_request_latency_min_cycles,8
 d2da,bench_rx_flits_per_cycle,4
+d2da,bench_single_read_beats_per_cycle,0.734
+d2da,bench_single_read_rx_flits_per_cycle,2.9307
 d2da,bench_tx_flits_per_cycle,4
 d2da,cell_area_um2,31014.5
 d2da,core_area_um2,89157.9
