@@ -3,7 +3,9 @@ Five faults at the ports: repair, bench and layout
 
 Five faults were found at the block's pins on the delivered RTL, at 8 and at 32 windows. Each was
 repaired at its cause and has a bench test that fails on the design before the repair and passes on
-it. The block was then laid out again in one run and signed off (run rel-2 below).
+it. The block was then laid out again (runs rel-2 and rel-3 below), and its release run (rel-4)
+passed every sign-off check but the record, which lacked two new bench figures; the release verdict
+is still to come.
 
 Faults and repairs
 ------------------
@@ -238,3 +240,80 @@ Sign-off slack in function mode: setup +38.7 ps at SS, +138.6 ps at TT and +190.
 Not run on this layout: drc, lvs, ir, clocks, corners, crossings, equiv, rtl, gatesim, macros, frozen,
 grid, structure, exceptions, constrained, sdc and the release bars. They belong to the whole and release
 runs, which take over three hours each.
+
+Release run rel-4, the record run rec-3 and the record check relcheck-1
+-----------------------------------------------------------------------
+
+``make release`` ran on a clean checkout of 28f2dcc (``git clone`` of the repository, ``build`` a link
+to an empty folder under /var/cache, the locked limits beside the checkout so that ``lock`` compared
+them), started at 00:18 and ended at 03:17 (2 hours 59 minutes; the sign-off command ran 2 hours 44
+minutes of it, 9,862 s). It rebuilt the layout of 4117d3b: the synthesized netlist and the final DEF are
+byte for byte those of rel-3, the hand-off views, LEF, netlist and timing reports are the same files,
+and the hand-off SPEF and the GDS differ only in their dates. Its own checks and hand-off steps all
+passed with rel-3's figures (hand-off views +38.7 ps setup and +20.6 ps hold at SS, replay read
++123.8 ps, clock insertion 332.7 ps and skew 78.7 ps, SLVT 6.1%, 16 chains of 2,625 or 2,626 flops with
+no mismatch, test-mode exit and reset clean, latency 8 and replay 6 on the final netlist, final netlist
+equivalent). The machine had at least 10.2 GB of its 47 GB free throughout (sample every 30 seconds,
+lowest at 03:04).
+
+The sign-off command passed every check but ``record``:
+
+.. code-block:: text
+
+   signoff 1.6d: d2da (block, asap7); logs in /var/cache/d2da-rel4/b/signoff/release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  design       14 of 14 items passed, 174 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  bench        15 of 15 items passed, 327 s
+   PASS  equiv        6 of 6 items passed, 486 s
+   PASS  coverage     3 of 3 items passed, 610 s
+   PASS  frozen       6 of 6 items passed, 688 s
+   PASS  crossings    3 of 3 items passed, 1475 s
+   PASS  lvs          7 of 7 items passed, 1514 s
+   PASS  electrical   13 of 13 items passed, 1665 s
+   PASS  parasitics   3 of 3 items passed, 1668 s
+   PASS  slack        36 of 36 items passed, 1676 s
+   PASS  corners      11 of 11 items passed, 1676 s
+   PASS  rtl          7 of 7 items passed, 1865 s
+   PASS  gatesim      24 of 24 items passed, 2092 s
+   PASS  power        3 of 3 items passed, 2101 s
+   PASS  macros       19 of 19 items passed, 2103 s
+   PASS  ir           2 of 2 items passed, 2516 s
+   PASS  drc          3 of 3 items passed, 3317 s
+   PASS  mutants      2 of 2 items passed, 3342 s
+   PASS  exceptions   3 of 3 items passed, 9189 s
+   PASS  clocks       10 of 10 items passed, 9192 s
+   PASS  constrained  19 of 19 items passed, 9192 s
+   PASS  sdc          20 of 20 items passed, 9198 s
+   PASS  routing      6 of 6 items passed, 9862 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+                bench_single_read_beats_per_cycle, bench_single_read_rx_flits_per_cycle
+   SIGNOFF FAIL d2da (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+(``N/A`` lines for antenna, rebuilt, levels and faults left out of the excerpt.) The two figures are
+the single-beat read figures that the bench has printed since 6a59495. The record run rec-2 had
+renewed the figures of size, placement, slack, power and routing, and no run since the bench gained
+them had written the bench's; the 19 figures that were recorded are all within the record's bars
+(``timed_endpoints`` 190,200 against 187,790 recorded, 1.3% off, was recorded before this round).
+
+Figures of rel-4 (the sign-off report): setup +38.7 ps at SS, +138.6 ps at TT, +190.5 ps at FF and hold
++20.8 ps at SS, +13.7 ps at TT, +7.9 ps at FF in function mode; shift mode setup +725.8 ps at SS; 142,551
+cells; 207,749 placed cells of 31,014.5 um2; 2.029e6 um of wire and 2,113,902 vias, 0 router
+violations; 262.95 mW at TT; static drop 2.72% (19.1 mV); 0 DRC violations on the 190 windows the deck
+ran, with 182,618 markers in the 15 rules that the check does not judge; clock arrival 266.3 ps at SS,
+skew 60.4 ps and port skew 23.2 ps as the clocks check measures them; mutants 90% of all modules and
+100% of control logic by the design's own bench (survivors 9, 12 and 31); coverage 99.16% of lines and
+98.87% of branches; 24 of 24 gate-level runs; the rtl check with 156 of 132,203 compare points resting
+on 20,000 random cycles; 90 cells resized and none added, removed or moved against the frozen netlist.
+
+Run rec-3, ``signoff run signoff/d2da.toml --only bench --record`` on the same checkout and build,
+passed the bench (15 of 15) and wrote its seven figures to runs/signoff.csv, the two single-beat
+figures among them (0.734 and 2.9307); the other recorded figures are unchanged. Commit ba35263 holds
+that file. Run relcheck-1, ``--only lock,bench,record`` on a checkout of ba35263 and the same build,
+passed record with 8 of 8 items, ``listed`` among them. A release run takes every check (the command
+refuses ``--release`` with ``--only``), so ``make release`` has to run again, in full, for the verdict.

@@ -70,10 +70,13 @@ trial-faults-1,2026-12-23,e6830e8,final,0.0,0.0,5.2,1,0,44253,trial: this round'
 ci-11,2026-12-23,e5d3a15,ci,,,,,,,.ci/run from a clean checkout: failed in 10 min 3 s on design (18 bench runs where 12 are allowed) and on the floorplan check's starting utilization (53.77% against 53 +- 0.5 on the present netlist); port-faults.rst
 rel-2,2026-12-23,b296460,sign-off,,,,1,0,,make signoff with --release --record on a clean checkout: same synth netlist and DEFs as trial-faults-1; own checks and hand-off steps passed; the sign-off command refused (records are written only without the release bars); port-faults.rst
 ci-12,2026-12-23,b296460,ci,,,,,,,.ci/run from a clean checkout with empty HOME: rc 0 in 10 min 8 s beside the rel-2 layout; bench 12 runs; mutants 27 of 30 own bench; coverage 99.2% lines
-rec-1,2026-12-23,b296460,sign-off,0.0,0.0,8.4,,0,30999,signoff --only size,placement,slack,power,routing --record on the rel-2 build: all passed; setup +43.3 ps SS, hold +22.4 SS and +8.4 FF; 142551 cells; 263.1 mW; wire 2.031e6 um; record renewed; port-faults.rst
+rec-1,2026-12-23,b296460,sign-off,0.0,0.0,8.4,,0,30999,signoff --only size;placement;slack;power;routing --record on the rel-2 build: all passed; setup +43.3 ps SS; hold +22.4 SS and +8.4 FF; 142551 cells; 263.1 mW; wire 2.031e6 um; record renewed; port-faults.rst
 rest-2,2026-12-23,b296460,sign-off,,,,,,,signoff --only crossings;frozen;macros;equiv;rtl;gatesim on the rel-2 build: all passed; port-faults.rst
 rest-3,2026-12-23,b296460,sign-off,,,,,,,signoff --only clocks;electrical;corners;exceptions;constrained;sdc on the rel-2 build: electrical failed (port_buffers: ahb_haddr[2] and [3] meet logic); corners passed; the rest stopped when the layout changed; port-faults.rst
 rest-4,2026-12-23,b296460,sign-off,,,,,,,signoff --only ir;lvs;drc on the rel-2 build: lvs and ir passed; drc stopped unfinished when the layout changed; port-faults.rst
 trial-ports-1,2026-12-23,4117d3b,final,0.0,0.0,4.5,1,0,,trial from the tree stage with input port nets dont_touch: no input port meets logic; final +34.3 ps setup SS; hold +20.6 SS and +4.5 FF in the flow; port-faults.rst
 rel-3,2026-12-23,4117d3b,final,0.0,0.0,4.5,1,0,,the rel-2 checkout pulled to 4117d3b: layout rebuilt from the tree stage (final DEF as trial-ports-1); own checks and hand-off steps of make signoff run one by one: all passed; hand-off timing +38.7 setup and +20.6 hold at SS; insertion 332.7 ps; skew 78.7 ps; SLVT 6.1%; port-faults.rst
 rec-2,2026-12-23,4117d3b,sign-off,0.0,0.0,7.9,,0,31015,signoff --only size;placement;slack;power;routing;electrical --record on the rel-3 build: all passed; setup +38.7 ps SS; hold +20.8 SS and +7.9 FF; 142551 cells; 263.0 mW; wire 2.029e6 um; record renewed; port-faults.rst
+rel-4,2026-12-24,28f2dcc,sign-off,0.0,0.0,7.9,,0,31014,make release on a clean checkout with the locked limits compared: layout as rel-3 (final DEF byte for byte); own checks and hand-off steps passed; SIGNOFF FAIL: 29 passed and record failed (2 bench figures not in runs/signoff.csv); drc clocks exceptions constrained sdc passed for the first time on this RTL; 2 h 59 min; port-faults.rst
+rec-3,2026-12-24,28f2dcc,sign-off,,,,,,,signoff --only bench --record on the rel-4 build: bench 15 of 15; 7 bench figures written to runs/signoff.csv (the two single-beat figures new); port-faults.rst
+relcheck-1,2026-12-24,ba35263,sign-off,,,,,,,signoff --only lock;bench;record on the rel-4 build with the renewed record: record 8 of 8 passed; port-faults.rst

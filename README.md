@@ -9,14 +9,15 @@ An AHB-Lite port programs the windows and tables. It is one flat ASAP7 block on 
 
 ![Routed layout](doc/d2da_routed.png)
 
-Routed layout of run rel-3 (the present RTL, not yet signed off), supply straps hidden: receive and replay macros in the lower half, translation tables along the
+Routed layout of run rel-3 (the present layout, rebuilt byte for byte by run rel-4; not yet signed off), supply straps hidden: receive and replay macros in the lower half, translation tables along the
 north edge, PHY pins on the south edge in channel order, AXI ports on the north edge (picture written by
 `make layout-final` and scaled to 800 pixels).
 
 ## Status
 
-The present commit carries this round's repairs, which are laid out but not yet signed off (next
-section). Release 1.0, below, is the last signed-off build.
+The present commit carries this round's repairs, which are laid out and have had one release run that
+passed every sign-off check but the record (next section); the release verdict is still to come.
+Release 1.0, below, is the last signed-off build.
 
 ### Repairs after release 1.0, not yet signed off
 
@@ -36,43 +37,47 @@ answers after a fatal error, reaction times, the remap edge, the power grid as b
 single-beat reads are listed as a miss of the throughput requirement.
 
 The present layout is that of commit 4117d3b, whose clock tree stage also keeps the input ports'
-buffers through the later repairs (sign-off's electrical check found two ports meeting logic on the first layout
-of this RTL). Run rel-3 built it on a clean checkout and ran the own checks and hand-off steps of
-`make signoff` one by one, all passing, and run rec-2 ran on it the sign-off checks that give the
-recorded figures, with `--record`. No whole or release sign-off of this layout has run: the sign-off
-command writes the record only in a run without the release bars, and each of those runs takes over
-three hours. The figures below come from the named runs.
+buffers through the later repairs (sign-off's electrical check found two ports meeting logic on the
+first layout of this RTL). Run rel-4, `make release` on a clean checkout of 28f2dcc with the locked
+limits compared, rebuilt that layout byte for byte, passed the own checks and hand-off steps, and ended
+with `SIGNOFF FAIL d2da (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt,
+levels, faults`. The record check failed on one item alone: the two single-beat read figures that the
+bench prints had never been written to the record file, since the last record run (rec-2) had renewed
+only the layout's figures; the other 19 recorded figures were within the record's bars. Run rec-3
+wrote the bench's figures (commit ba35263), and a record check on the same build then passed (run
+relcheck-1). A release run takes every check, so `make release` has to run again in full for the
+verdict. The figures below come from the named runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, 12 runs on the RTL | every run passes | pass; 4.0000 flits a cycle each way, latency 8 on all 16 pairs, replay 6 | sign-off `bench` in CI, run ci-12 |
-| RX payload flits per cycle, four channels, sustained single-beat reads | 4.0 or more | 2.9307, a miss (one port to one channel: 0.7340 R beats a cycle) | bench run `backlog,order`, run ci-12 |
-| request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-3 |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 by the design's own bench (survivor 31 the only one left by the extra bench) and 20 of 20 | sign-off `mutants` in CI, run ci-12 |
-| line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage` in CI, run ci-12 |
-| cells in the synthesized netlist | 144,000 or fewer | 142,551 | sign-off `size`, run rec-2 |
-| setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +38.7 ps at SS, hold +20.8 ps at SS, +13.7 ps at TT and +7.9 ps at FF | sign-off `slack`, run rec-2 |
-| slew, capacitance, fanout and port buffers | no violation | 13 of 13 items passed | sign-off `electrical`, run rec-2 |
-| clock insertion delay and skew, SS | 350 ps and 80 ps or less | 332.7 ps and 78.7 ps | `make clock-report`, run rel-3 |
-| SLVT share of cells | 32% or less | 6.1% of 207,749 cells (88 RVT) | `make vt-share`, run rel-3 |
-| hand-off views read alone | a plain timer reads them | setup +38.7 ps, hold +20.6 ps at SS, func | `make handoff`, run rel-3 |
-| replay read from the farthest replay macro | met at SS | +123.8 ps | `make handoff-report`, run rel-3 |
-| equivalence to the RTL | proved | placed netlist (CI, run ci-12) and final netlist (run rel-3) proved | `make equiv` |
-| scan chains and test-mode exit | 16 chains, every flop; nothing left written | 16 chains of 2,625 or 2,626 flops, no mismatch; 32 window controls and 512 entries read clear, 0 of 26 control outputs unknown | `make scan-shift`, run rel-3 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-3 |
+| bench, 12 runs on the RTL | every run passes | pass; 4.0000 flits a cycle each way, latency 8 on all 16 pairs, replay 6 | sign-off `bench` and `goals`, run rel-4 |
+| RX payload flits per cycle, four channels, sustained single-beat reads | 4.0 or more | 2.9307, a miss (one port to one channel: 0.7340 R beats a cycle) | bench run `backlog,order`, runs ci-12 and rel-4 |
+| request and replay latency, final netlist | 10 cycles or less | 8 on each of the 16 pairs, 6 on each channel | `make bench-netlist`, run rel-4 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 by the design's own bench (survivors 9, 12 and 31) | sign-off `mutants` under the release bars, run rel-4 |
+| line and branch coverage | 90% or more | 99.2% of lines, 98.9% of branches, by the design's own bench | sign-off `coverage`, run rel-4 |
+| cells in the synthesized netlist | 144,000 or fewer | 142,551 (42,011 flops) | sign-off `size`, run rel-4 |
+| setup and hold slack, routed, extracted, both modes, SS, TT and FF | no violation | met, 36 of 36 items: setup +38.7 ps at SS, hold +20.8 ps at SS, +13.7 ps at TT and +7.9 ps at FF | sign-off `slack`, run rel-4 |
+| slew, capacitance, fanout and port buffers | no violation | 13 of 13 items passed | sign-off `electrical`, run rel-4 |
+| clock insertion delay and skew, SS | 350 ps and 80 ps or less | 332.7 ps and 78.7 ps | `make clock-report`, run rel-4 |
+| clock slew and port register clock spread | 60 ps; 44.45 ps in func | 46.9 ps; 23.2 ps at SS | sign-off `clocks`, run rel-4 |
+| SLVT share of cells | 32% or less | 6.1% of 207,749 cells (88 RVT) | `make vt-share`, run rel-4 |
+| hand-off views read alone | a plain timer reads them | setup +38.7 ps, hold +20.6 ps at SS, func | `make handoff`, run rel-4 |
+| replay read from the farthest replay macro | met at SS | +123.8 ps | `make handoff-report`, run rel-4 |
+| equivalence to the RTL | proved | placed netlist (CI, run ci-12) and final netlist (run rel-4) proved; sign-off `equiv` 6 of 6 and `rtl` 7 of 7 (156 of 132,203 compare points on 20,000 random cycles) | `make equiv`; sign-off, run rel-4 |
+| scan chains and test-mode exit | 16 chains, every flop; nothing left written | 16 chains of 2,625 or 2,626 flops, no mismatch; 32 window controls and 512 entries read clear, 0 of 26 control outputs unknown | `make scan-shift`, run rel-4 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make reset-x`, run rel-4 |
 | floorplan and pins | the outline's targets | 561 checks passed; the present netlist starts at 53.77% on the frozen core | `make check-floorplan` in CI, run ci-12 |
-| global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1, rel-2 and rel-3 |
-| router DRC, opens and shorts | none | 6 of 6 items passed, 2.029e6 um of signal wire | sign-off `routing`, run rec-2 |
-| power at TT on the workload | reported | 263.0 mW | sign-off `power`, run rec-2 |
+| global route overflow | none | first global route: 1 gcell edge one track over, with free tracks (open) | runs trial-faults-1, rel-2, rel-3 and rel-4 |
+| router DRC, opens and shorts | none | 6 of 6 items passed, 2.029e6 um of signal wire | sign-off `routing`, run rel-4 |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the 190 of 946 windows the deck ran; 0 shorts, 0 of 216,626 nets open | sign-off `drc` and `lvs`, run rel-4 |
+| static IR drop | 3% per rail | 2.72% VDD, 2.66% VSS | sign-off `ir`, run rel-4 |
+| constraints, exceptions and clock crossings | every check passes | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, crossings 3 of 3 | sign-off, run rel-4 |
+| power at TT on the workload | reported | 263.0 mW | sign-off `power`, run rel-4 |
 | time of `make ci` | aim of 20 minutes | 10 min 8 s from a clean checkout, beside a layout run | run ci-12 |
 
-
-Open for this round: the whole `make signoff` and `make release` on this layout. The sign-off checks
-not in rec-2 ran only on the first layout of this RTL (runs rest-2 to rest-4, runs/port-faults.rst):
-crossings, equiv, frozen, gatesim, lvs, ir, macros, rtl and corners passed there, electrical failed on
-the two ports now repaired, and drc, clocks, exceptions, constrained and sdc were stopped unfinished.
-Until then release 1.0 is the signed-off build, and its hand-off views (doc/integration.rst) are
-release 1.0's.
+Open for this round: the release verdict, from `make release` run again in full on a clean checkout
+with the renewed record (rel-4 took 2 hours 59 minutes). Until then release 1.0 is the signed-off build,
+and its hand-off views (doc/integration.rst) are release 1.0's.
 
 ### Release 1.0 sign-off
 
