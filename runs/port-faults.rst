@@ -317,3 +317,13 @@ figures among them (0.734 and 2.9307); the other recorded figures are unchanged.
 that file. Run relcheck-1, ``--only lock,bench,record`` on a checkout of ba35263 and the same build,
 passed record with 8 of 8 items, ``listed`` among them. A release run takes every check (the command
 refuses ``--release`` with ``--only``), so ``make release`` has to run again, in full, for the verdict.
+
+Release run rel-5
+-----------------
+
+``make release`` on a clean checkout of e263ec6, with the record of ba35263, rebuilt the same layout
+(final DEF byte for byte that of rel-3 and rel-4), passed the own checks and hand-off steps, and ended
+with ``SIGNOFF PASS d2da: 30 passed; not applicable: antenna, rebuilt, levels, faults`` and make exit 0
+after 3 hours 23 minutes. The record check passed 23 of 23 items, and 107 of the sign-off report's 108
+figures equal rel-4's (the other is a run time). The repairs of this round are release 1.1; the run
+record is in runs/release.rst.
