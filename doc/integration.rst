@@ -9,11 +9,10 @@ Views
 -----
 
 ``make handoff`` builds the views from a clean checkout into ``build/handoff/``. None of them is
-committed. The figures in these notes come from run whole-8, which built them on the layout that
-sign-off passed, and release run rel-1 (release 1.0, commit f3db8d9) rebuilt the same views with the
-same figures: its final DEF, netlist, timing models, abstract, SDC and pin list are byte for byte those
-of whole-8, and its GDS differs only in header dates. The repairs made after release 1.0 change the RTL,
-and their layout is not yet signed off, so the views handed off remain release 1.0's.
+committed. The views handed off are those of release 1.1, commit e263ec6, built by its release run
+rel-5 (``make release`` on a clean checkout), and the figures in these notes come from that run unless
+they name another. Release 1.1 replaces release 1.0 (commit f3db8d9), whose RTL lacks the repairs of
+five faults at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +25,8 @@ and their layout is not yet signed off, so the views handed off remain release 1
      - final DEF merged with the kit's cell layouts; the SRAMs are empty boxes
    * - abstract
      - ``d2da.lef``
-     - from the final database, every layer from M1 to M9 obstructed except at the pins
+     - from the final database, every layer from M1 to M9 obstructed over the whole block, pins
+       included
    * - timing models, SS and FF
      - ``d2da_ss.lib``, ``d2da_ff.lib``
      - from the final database and its SPEF, each in a session with one corner loaded, without
@@ -42,18 +42,21 @@ and their layout is not yet signed off, so the views handed off remain release 1
      - written back from a timing session of the final database as plain SDC
    * - pin list
      - ``d2da_pins.csv``
-     - edge, pin, layer and position of every pin
+     - edge, pin, layer and position of every signal pin (5,508); the two supply pins are in the
+       abstract
 
 ``make handoff`` also checks its views. A plain open timer, started in the hand-off folder, reads
-the kit's slow Liberty and the delivered netlist, SPEF and SDC and nothing else, and must find the
-same worst slacks as the flow (setup +30.6 ps and hold +19.6 ps at SS in function mode in
-whole-8). The abstract's size, pin names, pin layers and pin edges must match the final DEF (5,508
-pins with the two supply pins). Either step fails the target on a missing view or a mismatch.
+the kit's slow Liberty and the delivered netlist, SPEF and SDC and nothing else, and reports the
+worst slacks: setup +38.7 ps and hold +20.6 ps at SS in function mode in run rel-5, where sign-off
+reads +38.7 ps and +20.8 ps. The abstract's size, pin names, pin layers and pin edges must match the
+final DEF (5,510 pins, the two supply pins among them). The timing step fails the target on a
+missing view, an unexpected reader warning or a loaded driver without parasitics, and the abstract
+step on any mismatch.
 
 The delivered SDC holds the port budgets against the clock pin of one register,
-``u_port0.write_count[15][10]$_DFFE_PP_/CLK``, written as ``-reference_pin``. That is the register
-whose clock arrival lies nearest the mean over the block's registers. A top that reads the SDC with
-the block flat times the budgets as the block does.
+``g_port[2].u_match.compare_item[238]$_DFFE_PP_/CLK``, written as ``-reference_pin``. That is the
+register whose clock arrival at SS lies nearest the mean over the block's registers. A top that
+reads the SDC with the block flat times the budgets as the block does.
 
 Pin order
 ---------
@@ -62,25 +65,25 @@ The AXI ports take the north edge in port order, on M5 and M7, with ``clk`` betw
 at the centre of the edge. The PHY channels take the south edge in channel order, each channel's
 301 transmit pins followed by its 301 receive pins, so that every channel faces its PHY. AHB-Lite and
 ``rst_n`` are on the west edge and the scan ports on the east edge, on M4 and M6. ``d2da_pins.csv``
-gives every pin's edge, layer and position.
+gives every signal pin's edge, layer and position.
 
 Clock
 -----
 
-``clk`` enters at the centre of the north edge and drives one tree for all 41,445 flops and the 24
-SRAM macros. At SS on extracted wires the flops see 271.5 to 330.6 ps of insertion delay (mean
-291.2 ps) and the macros 258.0 to 285.3 ps, so insertion is at most 330.6 ps and skew 72.6 ps
-(``make clock-report`` in run whole-8). The top should balance its neighbours' port registers to
+``clk`` enters at the centre of the north edge and drives one tree for all 42,011 flops and the 24
+SRAM macros. At SS on extracted wires the flops see 270.0 to 332.7 ps of insertion delay (mean
+288.8 ps) and the macros 254.0 to 290.6 ps, so insertion is at most 332.7 ps and skew 78.7 ps
+(``make clock-report`` in run rel-5). The top should balance its neighbours' port registers to
 about the mean.
 
 Throughput
 ----------
 
 Each channel carries one payload flit a cycle in each direction, four a cycle each way, for two-beat and
-longer bursts (4.0000 each way in bench run ``workload``). Sustained single-beat reads miss that
-requirement, because the tracker macro is single-port. Once the 32 flop tags are in use, one port's stream
-of single-beat reads to one channel returns 0.7340 R beats a cycle, and four such streams, one port to each
-channel, 2.9307 flits a cycle (bench run ``single_reads``).
+longer bursts (4.0000 each way in bench run ``workload``, run rel-5). Sustained single-beat reads miss
+that requirement, because the tracker macro is single-port. Once the 32 flop tags are in use, one
+port's stream of single-beat reads to one channel returns 0.7340 R beats a cycle, and four such
+streams, one port to each channel, 2.9307 flits a cycle (bench run ``backlog,order``, run rel-5).
 
 Reset and link bring-up
 -----------------------
@@ -123,9 +126,11 @@ to a random entry is possible. The die's test controller must therefore leave te
    and every table valid bit, but not the table SRAMs or the window base registers.
 
 The scan shift simulation of the final netlist (``make scan-shift``) follows this sequence after a
-shift of random data and reads every window and table entry over AHB-Lite: all read as unwritten,
-and no control output is unknown. With ``rst_n`` released before ``scan_en`` falls, the same
-simulation finds windows enabled and table entries valid.
+shift of random data and reads every window and table entry over AHB-Lite: in run rel-5 all 32 window
+controls and 512 table entries read as unwritten, and none of the 26 control outputs is unknown. With
+``rst_n`` released a cycle before ``scan_en`` falls, the same simulation of the same netlist at the
+same seed reads 16 of the 32 windows enabled and 268 of the 512 table entries valid, and one control
+output goes unknown (run scan-early-1).
 
 Port budgets
 ------------
@@ -158,26 +163,32 @@ In scan shift (10 ns) every port has a 3 ns budget.
 Timing margin inside the block
 ------------------------------
 
-Sign-off's timing of the final layout on extracted wires, in run whole-8, gives setup +30.6 ps at
-SS in function mode, and hold +19.6 ps at SS and +8.5 ps at FF in both modes. The thinnest
+Sign-off's timing of the final layout on extracted wires, in run rel-5, gives setup +38.7 ps at
+SS in function mode, and hold +20.8 ps at SS and +7.9 ps at FF in both modes. The thinnest
 margins are these:
 
-- Setup at SS is thinnest from port 0's translated request (``g_port[0].u_xlate.translated``) to
-  the port's ID bucket counters (``u_port0.read_count``), and the next paths, within 10 ps, are
-  the same logic. The port input registers keep about 55 ps (AHB-Lite) and 70 ps (AXI).
-- Hold at FF is thinnest on input paths (``ahb_haddr[12]`` into the request address register, AXI
-  write data, a scan input, PHY receive data), all within 2 ps of each other. The layout's ECO stage swaps
-  cells on hold paths at FF to a slower flavour of the same footprint until the flow reads 12 ps,
-  except where the swap would take the path's setup slack at SS below 60 ps. The AHB-Lite path
-  above is such a case.
-- The flow times these paths on the same parasitics as sign-off, and reads the input paths 1.5 ps
-  below sign-off at FF, because the two take different reference registers for the port budgets
-  (runs/hold-margin.rst).
+- Setup at SS is thinnest from port 2's window compare hit (``g_port[2].u_match.compare_hit[0]``)
+  to the enable of a clock gate, and the next four paths, within 5 ps, are the AHB-Lite address
+  input ``ahb_haddr[15]`` into the register block's request offset registers (+39.2 ps) and the
+  same compare hit into two more clock gates. The port input registers keep 39.2 ps (AHB-Lite) and
+  43.6 ps (AXI, ``axi1_wstrb[5]``).
+- Hold at FF is thinnest on AXI write data inputs into the write data registers of ports 0 and 1
+  (``axi1_wdata[178]`` into ``u_port1.w_main[212]``, +7.9 ps, the five worst within 2 ps of each
+  other). Sixteen paths are under 12 ps: 15 inputs, the AHB-Lite write data input ``ahb_hwdata[24]``
+  (+10.0 ps) among them, and one scan path at 11.98 ps. The layout's ECO stage swaps cells on hold
+  paths at FF to a slower flavour of the same footprint until the flow reads 12 ps, except where the
+  swap would take the path's setup slack at SS below 60 ps. That stage times both corners in one
+  session, which reads the port paths higher than sign-off does (Hold margin at FF: flow against
+  sign-off): it left no path under 12 ps by its own timing, and sign-off reads the input paths above
+  at 7.9 to 12 ps.
+- The flow's final timing, on the same parasitics as sign-off and one corner a session, reads the
+  input paths 3.5 ps below sign-off at FF (+4.5 ps on the same AXI path), because the two take
+  different reference registers for the port budgets, whose clocks arrive at 161.7 ps and 165.1 ps.
 
 A top that times the block flat with ``d2da.spef`` and the delivered SDC reads the block's own
 figures. A top that uses the timing models instead reads the figures below. They come from
-``make handoff-report`` on the layout of whole-8, which times each interface's worst path both ways
-with the views' constraints (no port drivers) and the same budgets.
+``make handoff-report`` in run rel-5, which times each interface's worst path both ways with the
+views' constraints (no port drivers) and the same budgets.
 
 .. list-table:: Worst slack by interface, flat block and timing model (ps)
    :header-rows: 1
@@ -192,99 +203,101 @@ with the views' constraints (no port drivers) and the same budgets.
    * - AXI
      - input to register
      - setup
-     - 70.05
-     - 67.67
-     - 232.30
-     - 230.65
+     - 52.51
+     - 52.47
+     - 244.15
+     - 244.15
    * - AXI
      - register to output
      - setup
-     - 112.62
-     - 107.71
-     - 254.13
-     - 250.86
+     - 87.42
+     - 80.77
+     - 249.21
+     - 244.72
    * - PHY transmit
      - register to output
      - setup
-     - 323.27
-     - 319.45
-     - 408.93
-     - 405.89
+     - 316.43
+     - 310.30
+     - 416.44
+     - 412.35
    * - PHY receive
      - input to register
      - setup
-     - 248.33
-     - 248.33
-     - 393.61
-     - 393.61
+     - 203.38
+     - 203.38
+     - 371.90
+     - 371.90
    * - AHB-Lite
      - input to register
      - setup
-     - 54.56
-     - 54.55
-     - 199.27
-     - 199.27
+     - 53.13
+     - 53.04
+     - 201.39
+     - 201.35
    * - AHB-Lite
      - register to output
      - setup
-     - 101.42
-     - 85.60
-     - 212.84
-     - 209.66
+     - 109.42
+     - 103.21
+     - 235.03
+     - 223.47
    * - AXI
      - input to register
      - hold
      -
      -
-     - 6.12
-     - 6.12
+     - 3.53
+     - 3.52
    * - AXI
      - register to output
      - hold
      -
      -
-     - 26.64
-     - 23.48
+     - 19.94
+     - 15.68
    * - PHY transmit
      - register to output
      - hold
      -
      -
-     - 19.22
-     - 16.19
+     - 16.91
+     - 12.61
    * - PHY receive
      - input to register
      - hold
      -
      -
-     - 6.92
-     - 6.92
+     - 30.21
+     - 30.21
    * - AHB-Lite
      - input to register
      - hold
      -
      -
-     - 2.48
-     - 2.49
+     - 5.07
+     - 5.07
    * - AHB-Lite
      - register to output
      - hold
      -
      -
-     - 29.60
-     - 26.49
+     - 50.28
+     - 36.50
 
-The model reads every output path 3 to 4 ps worse than the flat block (15.8 ps for the AHB-Lite
-ready output at SS). This is clock reconvergence pessimism. In the flat block the launching
-register and the reference register share the first levels of the clock tree, and the shared part
-is credited back (3.99 ps at SS, 2.99 ps at FF, and 15.51 ps where the AHB-Lite launch register
-shares the tree down to a leaf with the reference). The model has one clock pin and no shared path.
-What is left after that credit is under 1 ps. The AXI input paths read 2.38 ps worse in the model at
-SS and 1.65 ps at FF. Their worst path ends at a clock gate's enable, whose setup the model holds as
-one value, and the rest was not found. Every difference is on the safe side.
+The model reads every output path 4.1 to 6.6 ps worse than the flat block, and the AHB-Lite
+outputs at FF 11.6 ps (setup) and 13.8 ps (hold) worse. This is clock reconvergence pessimism. In the
+flat block the launching register and the reference register share the first levels of the clock
+tree, and the shared part is credited back (6.10 ps at SS and 4.20 ps at FF, and at FF 9.16 ps and
+13.69 ps for the AHB-Lite read data registers). The model has one clock pin and no shared path. What
+is left after that credit is under 0.6 ps, but for the AHB-Lite output setup at FF, where 2.40 ps are
+left and the model's worst path ends at ``ahb_hreadyout`` while the flat block's ends at
+``ahb_hrdata[2]``. The input paths read within 0.1 ps of the flat block. No difference is on the
+unsafe side by more than 0.01 ps.
 
-The hold figures here are lower than sign-off's because the views are written without the port
-drivers, which sign-off's constraints include.
+The hold figures here are 4.4 to 18.5 ps lower than sign-off's. The views are written without the
+port drivers, which sign-off's constraints include, and at FF this comparison takes another reference
+register for the port budgets (``g_port[0].u_match.matched[270]``) than sign-off does.
 
 Latency and the farthest macros
 -------------------------------
@@ -292,20 +305,22 @@ Latency and the farthest macros
 The request latency is 8 cycles on each of the 16 port-to-channel pairs, and the replay latency,
 from a NAK to the first replayed flit, is 6 cycles on each channel. The bench measures both at the
 pins, on the RTL (sign-off's ``bench`` check) and on the final netlist without delays
-(``make bench-netlist``), with the same figures in run whole-8.
+(``make bench-netlist``), with the same figures in run rel-5.
 
 Distances are measured on the final placement from the macro's centre to the centroid of its
-channel's transmit pins (replay buffers) or receive pins (receive banks):
+channel's transmit pins (replay buffers) or receive pins (receive banks), by ``make handoff-report``
+in run rel-5:
 
 - The farthest replay macro is channel 3's replay header buffer,
   ``g_channel[3].u_tx.u_replay_header.u_macro``, at 95.7 um. Its read path to the PHY transmit
-  register ``g_channel[3].u_tx.phy_tx_data[292]`` has +165.6 ps of setup slack at SS on the routed
-  database. The tightest replay read path is channel 2's payload buffer, at +132.5 ps.
+  register ``g_channel[3].u_tx.phy_tx_data[285]`` has +123.8 ps of setup slack at SS on the final
+  database and its extracted parasitics. The tightest replay read path is channel 3's payload
+  buffer, at +82.9 ps.
 - The farthest receive bank is channel 0's bank 0, ``g_channel[0].u_rx.g_bank[0].u_bank.u_macro``,
   at 156.4 um.
 - The request passes seven register stages from an AXI input register to a PHY output register.
-  The longest chain of wire is from AXI port 1 to PHY channel 3, 621.4 um in all, of which the last
-  two stages (crossbar head to flit, flit to PHY register) take 361.6 um. Its last stage has +85.4 ps
+  The longest chain of wire is from AXI port 3 to PHY channel 0, 647.5 um in all, of which the last
+  two stages (crossbar head to flit, flit to PHY register) take 378.9 um. Its last stage has +88.5 ps
   of setup slack at SS.
 
 Power
@@ -313,21 +328,23 @@ Power
 
 The block's grid is fed at its M9 pin shapes and runs through the M8 and M9 mesh and the M7, M6 and
 M5 straps down to the M2 and M1 rails (D2DA specification, Clock, scan and power). In sign-off's
-workload the block draws 260 mW at TT, of which 131 mW is the SRAMs' power as the limits give it.
-With ideal supplies at the M9 pins, sign-off found a static drop over the whole grid of 2.74% on VDD
-and 2.68% on VSS, worst at channel 3's replay header buffer, within the specification's limit (runs
-whole-8 and rel-1). Drops of the levels add, so the die's grid must leave the block 2.74% of the
-supply (19.2 mV at 0.7 V) for its own grid, and keep the die's own drop to its M9 pins within what
-the die's budget leaves after that.
+workload the block draws 263 mW at TT, of which 131 mW is the SRAMs' power as the limits give it.
+With ideal supplies at the M9 pins, sign-off found a static drop over the whole grid of 2.72% on
+VDD, worst at channel 1's replay header buffer, and 2.66% on VSS, worst at channel 3's, within the
+specification's limit (run rel-5). Drops of the levels add, so the die's grid must leave the block
+2.72% of the supply (19.1 mV at 0.7 V) for its own grid, and keep the die's own drop to its M9 pins
+within what the die's budget leaves after that.
 
 Not checked
 -----------
 
-- DRC ran on 530 of the die's 946 windows of 10 um over runs whole-8 and four further draws
-  (runs/drc-coverage.rst). The other windows were not checked, and the SRAMs are black boxes there.
+- DRC ran on 190 of the die's 946 windows of 10 um, the sign-off command's default draw, in release
+  runs rel-4 and rel-5, which checked the same windows of this layout; no other draw was run on it.
+  The other 756 windows were not checked, and the SRAMs are black boxes there. Release 1.0's layout,
+  which this one replaces, was checked on 530 windows over five draws (DRC coverage).
 - LVS traced the GDS's metal and vias to the cells' pins; no device was extracted, since the kit has
   no LVS deck.
 - The SRAM timing views are typical only, so paths that touch a macro are estimates at SS and FF.
-- The abstract obstructs M4 to M7 over the whole block, pins included. A top router that needs to
+- The abstract obstructs M1 to M9 over the whole block, pins included. A top router that needs to
   reach a pin from inside the pin's obstruction was not tried.
 - Hold at SS and every interface other than the six above were not compared between model and block.

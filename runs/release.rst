@@ -192,3 +192,22 @@ lines and 98.87% of branches. The own checks read clock insertion 332.7 ps and s
 views +38.7 ps setup and +20.6 ps hold at SS, the replay read +123.8 ps, 16 scan chains of 2,625 or
 2,626 flops with no mismatch, a clean test-mode exit and reset, and latency 8 and replay 6 on the final
 netlist.
+
+Run scan-early-1: the test-mode exit with a bad sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift simulation of rel-5's final netlist was run again at the same seed (38) with the
+testbench's ``exit_release_early`` plusarg, which releases ``rst_n`` one cycle before ``scan_en``
+falls. It fails, so the test tells the wrong exit sequence from the right one on this netlist:
+
+.. code-block:: text
+
+   test-mode exit: seed 38, 2690 cycles of random shift
+   test-mode exit: rst_n low for 1 shift cycles, released 1 cycle before scan_en falls (bad sequence)
+   test-mode exit: 32 of 32 WIN_CTRL read, 16 enabled, 31 not 0, 0 unknown
+   test-mode exit: 512 of 512 table entries read, 268 valid, 0 unknown, 0 index echoes wrong
+   test-mode exit: 1 of 26 control outputs unknown over 4228 edges
+   SCAN SHIFT FAIL
+
+The same simulation without the plusarg, in rel-5's ``make scan-shift``, read 0 windows enabled and
+0 entries valid and passed. The bad sequence is not part of ``make scan-shift``.

@@ -123,10 +123,10 @@ flat timing per interface, the farthest replay macro and receive bank and the re
   stored in the ID bucket's target register and compared for equality with later targets, and 6 differs
   from the channel codes 0 to 3 as 4 does, so by reading of the code the mutant behaves alike at the ports
   and no test can catch it; this is not proved by a tool (runs/crossbar-order.rst).
-- Hold at FF: the flow's final timing reads the worst hold at FF as +4.5 ps, 3.4 ps below sign-off's
-  +7.9 ps (run rel-5). On release 1.0's layout a difference of this kind came from the two taking
-  different reference registers for the port budgets, and its cause was not found
-  (runs/hold-margin.rst); on this layout the two paths were not compared.
+- Hold at FF: the flow's final timing reads the worst hold at FF as +4.5 ps, 3.5 ps below sign-off's
+  +7.9 ps, on the same AXI write data path (run rel-5). The two take different reference registers
+  for the port budgets, whose clocks arrive at 161.7 ps in the flow and 165.1 ps in sign-off, as they
+  did on release 1.0's layout; why the picks differ was not found (runs/hold-margin.rst).
 - DRC: the drc check ran on 190 of the die's 946 windows of this layout, the same windows in runs
   rel-4 and rel-5 (the command's default draw; the 190 window files match in size); the rest were not
   checked.
