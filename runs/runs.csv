@@ -83,3 +83,4 @@ relcheck-1,2026-12-24,ba35263,sign-off,,,,,,,signoff --only lock;bench;record on
 ci-13,2026-12-24,6b36d22,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: rc 0 in 9 min 45 s; bench coverage mutants and the early constraint checks passed; records only changed since ci-12
 rel-5,2026-12-24,e263ec6,sign-off,0.0,0.0,7.9,,0,31014,make release on a clean checkout with the locked limits compared: layout as rel-3 and rel-4 (final DEF byte for byte); own checks and hand-off steps passed; SIGNOFF PASS: 30 passed; record 23 of 23; 107 of 108 figures equal to rel-4 (the other a run time); release 1.1; 3 h 23 min; release.rst
 scan-early-1,2026-12-24,e263ec6,simulation,,,,,,,scan shift of the rel-5 final netlist at seed 38 with rst_n released a cycle before scan_en falls: SCAN SHIFT FAIL as expected (16 of 32 windows enabled; 268 of 512 entries valid; 1 of 26 control outputs unknown); release.rst
+ci-14,2026-12-24,3cd4beb,ci,,,,,,,.ci/run on a clean checkout with an empty HOME: rc 0 in 9 min 19 s; bench coverage mutants and the early constraint checks passed; records and documents only changed since ci-13
